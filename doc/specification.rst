@@ -1,0 +1,564 @@
+Aucilla-TST specification
+=========================
+
+Aucilla-TST is one 64-bit slice of a strictly nonblocking time-space-time
+switch for eight 100G OTN line ports. Four slices run in lockstep on the chip,
+each switching 64 bits of every port's 256-bit word. Each ingress port
+delivers one word every two core cycles, 64 slots to a frame of 128 core
+cycles. The fabric runs at the full core rate, so it has 128 internal slots a
+frame. Since 128 is at least ``2 x 64 - 1``, first-fit path assignment never
+blocks, and no connection is ever rearranged.
+
+What you see at the ports and registers is given in the Aucilla-TST interface
+document. This document gives the structure, its timing and its sizes.
+
+Data flow
+---------
+
+A word is written into its port's ingress memory at its input slot, read out
+in the internal slot that the connection memory gives, switched by the 8x8
+crossbar, and written into the egress memory of its output port at its output
+slot. The egress memory is read in slot order one frame later. Both time
+stages are ping-pong buffers of two frames.
+
+The block is one flat level, ``aucilla_tst``. Its two wide flows (the 512-bit
+crossbar and the connection-memory fan-out to sixteen macros on opposite
+sides) would cross any partition boundary.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 27 ps / 8 ps
+     - datapath, memories, path assignment, FIFO read side
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 75 ps / 8 ps
+     - AHB-Lite slave, FIFO write side, status copies
+
+The clocks are asynchronous. Timing is signed off at SS, 0.63 V, 100 C for
+setup and at FF for hold. There are two modes. ``func`` runs both clocks at
+speed with ``scan_mode`` and ``scan_en`` low. ``scan_shift`` runs both at
+100 MHz with both high. Chains never mix the two clocks.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The only crossings are:
+
+* the request FIFO (eight 64-bit entries held in fabric-domain flip-flops,
+  Gray-coded pointers through two-flop synchronizers, the entry read in the
+  core domain qualified by the synchronized write pointer),
+* the status handshake (a 192-bit status snapshot held in the core domain,
+  a request toggle and an acknowledge toggle through two-flop synchronizers,
+  the snapshot captured in the fabric domain qualified by the synchronized
+  request),
+* each reset carried into the other domain.
+
+Every crossing has a ``set_max_delay`` of one destination period with the
+clock latencies ignored, so the bound survives in every mode.
+
+Resets
+~~~~~~
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+reset synchronizer. ``fab_rst_n`` is the AHB system's HRESETn, already
+released in step with ``fab_clk``, so it is used directly. Every other
+register uses a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. In ``scan_mode`` the synchronizer is bypassed, so that the
+reset pin controls the core reset directly.
+
+The request FIFO and the status handshake are held in reset on both sides
+while either domain is in reset. The link reset is a handshake:
+
+#. The fabric side asks for a link reset while ``fab_rst_n`` is low or while
+   it sees the core domain in reset.
+#. The core side holds its half in reset while the core domain is in reset or
+   while it sees that request. It reports its state back.
+#. The fabric side clears its write pointer and its copy of the read pointer
+   only once it sees the core side in reset, and leaves reset when it sees the
+   core side out of reset.
+
+Each signal is synchronized on assertion and on release. So neither side
+ever sees the other's pointer change while it is running, which would make
+the FIFO look full or hold stale entries. The minimum reset lengths in the
+interface document cover this round trip inside the reset.
+
+Pipeline
+--------
+
+Every per-slot control value is read once in the stage that first needs it
+and then travels with the data. Each stage selects its connection-memory page
+by its own delayed copy of the frame boundary, so all fields of one internal
+slot come from the same page.
+
+For internal slot ``s`` of the internal frame that reads ingress frame ``F``,
+stage ``t`` falls in cycle ``N - 2 + s`` counted from ``F``'s ``ing_sof``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+     - Place
+   * - t
+     - read the ingress-address page at slot ``s``, read both active enable maps at ``s``
+     - west wall, centre
+   * - t+1
+     - register the ingress-address word and the enables
+     - west wall
+   * - t+2
+     - read each enabled ingress macro at its page bit and input slot, read its valid bit, read the crossbar-select page
+     - west wall, centre
+   * - t+3
+     - register ingress data, valid bits and selects, read the egress-address page
+     - west wall, centre, east wall
+   * - t+4
+     - crossbar, registered (65 bits an output)
+     - centre
+   * - t+5
+     - write each enabled egress macro and its valid bit at the output slot
+     - east wall
+
+The ingress macro is written at input slot ``i`` in cycle ``2i + 1``, from the
+input register that sampled the pin in cycle ``2i``. The last write of frame
+``F`` is in cycle ``N - 1``, one cycle before the internal frame's first read
+in cycle ``N``. The egress macro is read at output slot ``k`` in cycle
+``2N + 3 + 2k``, one cycle after the last egress write of the frame in cycle
+``2N + 2``. The read data is registered with its parity, and the pin shows it
+from cycle ``2N + 5 + 2k``. Each egress valid bit is cleared when it is read,
+so that every page starts its next write frame empty.
+
+.. list-table:: Latency at SLOTS = 64
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Input slot 0 sampled
+     - 0
+   * - Last ingress write of the frame
+     - 127
+   * - Internal frame reads the ingress macro
+     - 128 to 255
+   * - Last egress write
+     - 258
+   * - Egress read of output slot 63
+     - 385
+   * - Output slot 63 at the pins
+     - 387
+   * - Specification's limit
+     - 395
+
+The eight cycles of slack are for register stages that timing may need. Each
+one that is added must be entered in this table.
+
+Path assignment
+---------------
+
+Requests reach the core in order through the request FIFO. The engine keeps
+the standby configuration in flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Size
+     - Meaning
+   * - Input busy maps
+     - 8 x 128
+     - internal slot used by a branch of this input port
+   * - Output busy maps
+     - 8 x 128
+     - internal slot used by a branch of this output port
+   * - Output-slot map
+     - 8 x 64
+     - output slot has a source
+   * - Dirty map
+     - 128
+     - standby words at this internal slot changed since the last swap
+   * - Active enable maps
+     - 2 x 8 x 128
+     - copy of the busy maps taken at the swap, read by the datapath
+
+An ADD runs in a three-stage pipeline that accepts one add every two cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - 1
+     - select the input port's and the output port's busy maps, register their OR
+   * - 2
+     - find the lowest free internal slot below ``N``, set it in both maps, in the output-slot map and in the dirty map, read the three standby words at that slot
+   * - 3
+     - merge the branch's lanes into the three words and write them back
+
+Stage 3 of one add falls in stage 1 of the next, so the next add's read sees
+the words just written, even when consecutive adds share an internal slot. A
+stage may be split for timing as long as one add still enters every two
+cycles and every read follows the previous add's write.
+
+Each connection-memory word holds eight fields, one in each byte lane: the
+input slot for input port ``p`` in the ingress-address word (lane ``p``), and
+the input port and the output slot for output port ``o`` in the
+crossbar-select and egress-address words (lane ``o``). The single-port macro
+has no write mask, so every standby write is a read-modify-write of the whole
+word.
+
+A REMOVE reads the standby egress-address word at each internal slot that is
+busy in the output port's map, in ascending order, until lane ``o`` holds the
+output slot. It then reads the crossbar-select word there to find the input
+port, and clears the input busy bit, the output busy bit and the output-slot
+bit. It writes no word, because the enable maps, not the fields, decide what
+the datapath uses.
+
+Swap and replay
+~~~~~~~~~~~~~~~
+
+A SWAP arms once the add pipeline has drained. The frame timer reports
+``ing_swap`` sampled with ``ing_sof``. At the following internal frame
+boundary (stage ``t`` of slot 0, ``N - 2`` cycles after that ``ing_sof``) the
+busy maps are copied into the active enable maps, the dirty map moves into
+the replay map, and each stage flips its page select as slot 0 reaches it. As
+each stage reads slot ``s`` of its new active page during that frame, it
+writes the word into slot ``s`` of the other page in the next cycle if ``s``
+is in the replay map. The engine places nothing until the egress-address stage
+has replayed the last internal slot, four cycles behind stage ``t``. A CLEAR
+ends a replay at once, because after a clear no stale field can be enabled.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The protocol of pages, swap and replay was model-checked before its RTL was
+written. The models and their results are described in the Aucilla-TST
+protocol models document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Frame timing
+     - ``tst_frame_timer``
+     - frame count aligned to ``ing_sof``, slot addresses and page bits for every stage, ``egr_sof``, swap strobe
+   * - Ingress time stage
+     - ``tst_ingress_port`` x 8
+     - input register, parity check, 1R1W macro, 128-entry valid array, read register, activity clock gate
+   * - Space stage
+     - ``tst_crossbar``
+     - 8x8 crossbar of 65 bits, registered selects and outputs
+   * - Egress time stage
+     - ``tst_egress_port`` x 8
+     - 1R1W macro written at the output slot, 128-entry valid array, in-order read, output register, parity
+   * - Connection memory
+     - ``tst_conn_mem``
+     - three page pairs of single-port macros, page select per stage, standby port, replay
+   * - Path assignment
+     - ``tst_path_assign``
+     - request decode, busy maps, output-slot map, enable maps, add pipeline, remove search, swap control, status counts
+   * - AHB-Lite slave
+     - ``tst_ahb_slave``
+     - address decode, request writes, status reads, error responses
+   * - Clock crossing
+     - ``tst_req_fifo``, ``tst_status_sync``
+     - request FIFO with the link-reset handshake, status handshake
+   * - Wrappers
+     - ``tst_ram_1r1w``, ``tst_ram_1p``, ``tst_clock_gate``, ``tst_sync``, ``tst_reset_sync``
+     - ``fakeregfile_128x64``, ``fakeram7_128x64``, ICG cell, two-flop synchronizer, reset synchronizer
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All signals below are in the core domain unless stated. Pulses are one cycle
+long. Reset is active high inside the block.
+
+.. list-table:: tst_path_assign
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``, ``scan_mode``
+     - in
+     - core clock (ungated), core reset, test mode (opens the unit's own gates)
+   * - ``request_valid``, ``request_data[63:0]``
+     - in
+     - head entry of the request FIFO (show-ahead)
+   * - ``request_pop``
+     - out
+     - take the head entry
+   * - ``swap_request``
+     - in
+     - pulse: ``ing_swap`` was sampled with ``ing_sof``
+   * - ``frame_next``
+     - in
+     - pulse in the cycle before stage ``t`` reads internal slot 0
+   * - ``slot_t[6:0]``
+     - in
+     - internal slot that stage ``t`` reads in this cycle
+   * - ``input_enable[7:0]``, ``output_enable[7:0]``
+     - out
+     - active enable map bits of ``slot_t``, registered, so valid in cycle ``t+1``
+   * - ``standby_addr[6:0]``, ``standby_read``, ``standby_write``
+     - out
+     - standby access: reads or writes all three standby words at the address
+   * - ``standby_wdata_ingress[63:0]``, ``standby_wdata_select[63:0]``, ``standby_wdata_egress[63:0]``
+     - out
+     - write data
+   * - ``standby_rdata_ingress[63:0]``, ``standby_rdata_select[63:0]``, ``standby_rdata_egress[63:0]``
+     - in
+     - read data, valid in the cycle after ``standby_read``
+   * - ``swap_take``
+     - out
+     - pulse in the cycle in which stage ``t`` reads slot 0 of the first frame of the new configuration
+   * - ``replay_map[127:0]``
+     - out
+     - dirty slots, valid with ``swap_take``
+   * - ``replay_abort``
+     - out
+     - pulse: a CLEAR ends the replay
+   * - ``replay_busy``
+     - in
+     - replay in progress, from ``swap_take`` until the last egress-address replay write
+   * - ``parity_error[7:0]``
+     - in
+     - pulse per port: a valid word with bad parity was sampled
+   * - ``armed``, ``active_nonempty``
+     - out
+     - swap armed; the active configuration holds a branch
+   * - ``status_word[191:0]``
+     - out
+     - ``{PARITY, REJECT, STATUS}`` register contents, registered
+
+.. list-table:: tst_conn_mem (datapath side is internal to the datapath)
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``, ``scan_mode``, ``read_enable``
+     - in
+     - core clock, reset, test mode, read side open (gates the active reads)
+   * - ``slot_t[6:0]``
+     - in
+     - internal slot of stage ``t``
+   * - standby port, ``swap_take``, ``replay_map``, ``replay_abort``
+     - in
+     - from ``tst_path_assign``
+   * - ``standby_rdata_*``, ``replay_busy``
+     - out
+     - to ``tst_path_assign``
+
+.. list-table:: Crossing units
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``tst_req_fifo``: ``fab_clk``, ``fab_rst``, ``write``, ``write_data[63:0]``
+     - in
+     - fabric side: push one entry (only while ``write_ready``)
+   * - ``tst_req_fifo``: ``write_ready``, ``core_in_reset``
+     - out
+     - fabric side: room and out of reset; core domain seen in reset
+   * - ``tst_req_fifo``: ``core_clk``, ``core_rst``, ``read_pop``
+     - in
+     - core side
+   * - ``tst_req_fifo``: ``read_valid``, ``read_data[63:0]``
+     - out
+     - core side, show-ahead head entry
+   * - ``tst_req_fifo``: ``fab_link_rst``, ``core_link_rst``
+     - out
+     - link reset of each side, also for ``tst_status_sync``
+   * - ``tst_status_sync``: ``core_clk``, ``core_link_rst``, ``status_in[191:0]``, ``fab_clk``, ``fab_link_rst``
+     - in
+     - 
+   * - ``tst_status_sync``: ``status_out[191:0]``
+     - out
+     - fabric-domain copy, zero after reset
+   * - ``tst_ahb_slave``: ``fab_clk``, ``fab_rst``, AHB inputs, ``core_in_reset``, ``write_ready``, ``status[191:0]``
+     - in
+     - 
+   * - ``tst_ahb_slave``: AHB outputs, ``write``, ``write_data[63:0]``
+     - out
+     - 
+
+.. list-table:: Wrappers
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Module and ports
+     - Behaviour
+   * - ``tst_clock_gate (clk, enable, test_enable, gated_clk)``
+     - ICG cell ``u_icg``. The gate passes the clock while ``enable`` or ``test_enable`` is high.
+   * - ``tst_sync #(WIDTH) (clk, d, q)``
+     - two flip-flops ``meta_q`` and ``sync_q``, no reset
+   * - ``tst_reset_sync (clk, rst_n, scan_mode, rst)``
+     - ``rst`` rises asynchronously with ``rst_n`` low, falls two edges after ``rst_n`` rises; in ``scan_mode`` it follows ``!rst_n``
+   * - ``tst_ram_1r1w (clk, write, write_addr[6:0], write_data[63:0], read, read_addr[6:0], read_data[63:0])``
+     - ``fakeregfile_128x64`` ``u_macro``, both clock pins on ``clk``, full write mask. ``read_data`` is valid in the cycle after ``read`` and holds until the next read. A read and a write of one address in one cycle return the old word.
+   * - ``tst_ram_1p (clk, enable, write, addr[6:0], write_data[63:0], read_data[63:0])``
+     - ``fakeram7_128x64`` ``u_macro``. A read (``enable`` high, ``write`` low) gives ``read_data`` in the next cycle, held until the next read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Address
+   * - Ingress frames
+     - 8
+     - ``fakeregfile_128x64`` (1R1W, 8.36 x 33.6 um)
+     - page bit, input slot
+   * - Egress frames
+     - 8
+     - ``fakeregfile_128x64``
+     - page bit, output slot
+   * - Ingress read address, pages A and B
+     - 2
+     - ``fakeram7_128x64`` (single port, 16.72 x 21.6 um)
+     - internal slot
+   * - Crossbar select, pages A and B
+     - 2
+     - ``fakeram7_128x64``
+     - internal slot
+   * - Egress write address, pages A and B
+     - 2
+     - ``fakeram7_128x64``
+     - internal slot
+
+The kit ships only typical timing for these macros (218 ps clock to output,
+50 ps setup and hold), so timing carries a 10% derate on them and every figure
+that rests on their models is an estimate. The kit's simulation models cannot
+be used (the single-port one is an empty stub, and the register file's has the
+wrong ports), so the project has its own behavioural models in ``sim/macros``.
+
+Clock gating
+------------
+
+``core_clk`` enters from the north. Its gates sit near the root, so that an
+idle slice stops almost all of its clock power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gate opens
+   * - Ingress port registers (all ports, one gate for the wall)
+     - while any ``ing_valid`` pin is high or any port's ingress group is open
+   * - Ingress port p (macro write clock, valid array)
+     - from a valid word in the input register until two whole frames of invalid words have been written, one into each page
+   * - Read side, crossbar, egress ports and egress port registers
+     - while a swap is armed or replaying, or the active configuration holds a branch, and for four frames after, so that the last words are written, read and sent and a frame of invalid words follows
+   * - Busy, output-slot and dirty maps
+     - while a request is executed
+   * - Active enable maps
+     - at the swap
+   * - Frame timing, engine control, FIFO and status
+     - not gated
+
+Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
+clock pins get a leaf buffer of their own beside their port registers, and
+each wall's port registers hang on one gate, so that port registers stay
+within 30 ps of their mean arrival.
+
+Floorplan
+---------
+
+The die is about 140 um wide and 196 um tall (1.4 to 1), from about
+7,300 um2 of standard cells and 6,660 um2 of macros at 50% utilization. The
+outline is fixed at the first full pass from the measured cell area, and the
+figures are kept in the run records.
+
+Each wall holds eight register files in two columns of four (4 x 33.6 =
+134.4 um tall). Their pin edges face a shared logic channel that holds the
+wall's port registers and valid arrays, which needs the left column in MY and
+the right column in R0. The connection-memory pair of each wall sits at its
+south end, and the crossbar-select pair in the centre beside the crossbar.
+Port pins follow the macro order, port 0 to the north, so that each port's bus
+runs straight to its macro. Ingress pins are on the west edge, egress pins on
+the east, AHB-Lite, clocks and resets on the north, scan on the south. The
+512-bit flow crosses the die from west to east on M5 to M7 over the macros,
+which block M1 to M4.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps tied to the macros' M4
+supply pins, and M8 and M9 straps for power only. Static drop is at most 2%
+per rail, with 2.5 mW on each register file and 1.5 mW on each single-port
+macro. Signals route on M1 to M7.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Throughput
+     - 8 ports x 64 bits every 2 cycles of 909 ps
+     - 281.6 Gb/s
+   * - Full reprovisioning
+     - ``8 x SLOTS`` adds x 2 cycles, plus crossing and pipeline
+     - about 1,040 cycles, limit 1,100
+   * - Latency
+     - ``3N + 3``
+     - 387 cycles, limit 395
+   * - Ingress register-file read path
+     - 909 ps - 27 ps uncertainty - 240 ps derated clock to output - 55 ps setup at the read register
+     - 587 ps for wires and muxing
+   * - Port budgets
+     - ingress 410 ps in, egress 365 ps out, AHB 1.25 ns each way
+     - 472 ps for the ingress input logic, 517 ps for the egress output path, 1.175 ns for AHB logic
+
+``SLOTS`` is 64. The count at the first synthesis decides whether it moves
+(accepted 48 to 64, with the slot grain following). The size estimate is in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flip-flops
+     - Cells, estimated
+   * - Ingress ports and valid arrays
+     - 2,100
+     - 6,000
+   * - Crossbar
+     - 520
+     - 2,500
+   * - Egress ports and valid arrays
+     - 2,100
+     - 6,000
+   * - Connection memory control
+     - 500
+     - 1,500
+   * - Path assignment maps and loop
+     - 4,900
+     - 15,000
+   * - AHB slave, FIFO, status, frame timing
+     - 900
+     - 3,000
+   * - Total
+     - 11,000
+     - 34,000 logic, about 48,000 with buffers, scan and clock tree
