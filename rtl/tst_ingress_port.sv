@@ -1,0 +1,131 @@
+// Ingress time-stage port
+
+module tst_ingress_port #(
+  parameter int SLOTS = 64
+) (
+  input  logic        clk,
+  input  logic        port_clk,
+  input  logic        read_clk,
+  input  logic        rst,
+  input  logic        scan_mode,
+  input  logic [63:0] ing_data,
+  input  logic        ing_valid,
+  input  logic        ing_parity,
+  input  logic        write,
+  input  logic [5:0]  write_slot,
+  input  logic        write_page,
+  output logic        open,
+  output logic        parity_error,
+  input  logic        read_enable,
+  input  logic [5:0]  read_slot,
+  input  logic        read_page,
+  output logic [63:0] read_data,
+  output logic        read_valid
+);
+
+  localparam int N = 2 * SLOTS;
+  localparam logic [7:0] IDLE_DONE = 8'(N);
+
+  logic [63:0]  data_q;
+  logic         valid_q;
+  logic         parity_q;
+  logic         parity_error_q;
+  logic [7:0]   idle_q;
+  logic [127:0] valid_array_q;
+  logic         read_enable_q;
+  logic [5:0]   read_slot_q;
+  logic         lookup_valid_q;
+  logic         read_valid_q;
+  logic [63:0]  read_data_q;
+
+  logic         port_gated_clk;
+  logic [63:0]  ram_read_data;
+
+  // Sample every cycle. Each word is held for two cycles, so the write
+  // cycle always sees the word sampled in the cycle before.
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      data_q   <= '0;
+      valid_q  <= 1'b0;
+      parity_q <= 1'b0;
+    end else begin
+      data_q   <= ing_data;
+      valid_q  <= ing_valid;
+      parity_q <= ing_parity;
+    end
+  end
+
+  // Check parity once per word
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      parity_error_q <= 1'b0;
+    end else begin
+      parity_error_q <= write & valid_q & (^{data_q, parity_q});
+    end
+  end
+
+  // Count invalid words written since the last valid one. The port's gate
+  // stays open until both pages hold a whole frame of them.
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      idle_q <= IDLE_DONE;
+    end else if (write) begin
+      if (valid_q) begin
+        idle_q <= 8'd0;
+      end else if (idle_q != IDLE_DONE) begin
+        idle_q <= idle_q + 8'd1;
+      end
+    end
+  end
+
+  assign open = valid_q | (idle_q != IDLE_DONE);
+
+  tst_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (open | rst),
+    .test_enable (scan_mode),
+    .gated_clk   (port_gated_clk)
+  );
+
+  // Write the valid bit of every slot
+  always_ff @(posedge port_gated_clk) begin
+    if (rst) begin
+      valid_array_q <= '0;
+    end else if (write) begin
+      valid_array_q[{write_page, write_slot}] <= valid_q;
+    end
+  end
+
+  // Frame memory, written only with valid words
+  tst_ram_1r1w u_ram (
+    .clk        (port_gated_clk),
+    .write      (write & valid_q),
+    .write_addr ({write_page, write_slot}),
+    .write_data (data_q),
+    .read       (read_enable_q),
+    .read_addr  ({read_page, read_slot_q}),
+    .read_data  (ram_read_data)
+  );
+
+  // Read pipeline, stages t+1 to t+3
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_enable_q  <= 1'b0;
+      read_slot_q    <= '0;
+      lookup_valid_q <= 1'b0;
+      read_valid_q   <= 1'b0;
+      read_data_q    <= '0;
+    end else begin
+      read_enable_q  <= read_enable;
+      read_slot_q    <= read_slot;
+      lookup_valid_q <= read_enable_q & valid_array_q[{read_page, read_slot_q}];
+      read_valid_q   <= lookup_valid_q;
+      read_data_q    <= ram_read_data;
+    end
+  end
+
+  assign parity_error = parity_error_q;
+  assign read_data    = read_data_q;
+  assign read_valid   = read_valid_q;
+
+endmodule
