@@ -1,0 +1,225 @@
+Aucilla-TST verification
+========================
+
+The slice is verified by one self-checking top-level testbench,
+``tb/aucilla_tst_tb.sv``, written from the Aucilla-TST interface and
+specification documents, and by a Python reference model,
+``model/tst_model.py``, written from the same documents. The model executes
+every request exactly (first fit, rejects and their reasons, status counts,
+swap) and produces, for each bench run, a command script and the
+configuration tables that the bench switches to. The bench drives the pins,
+keeps its own record of every sampled ingress word, and checks every output
+in every cycle against the model's tables and the rules of the interface
+document.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bench``
+     - Builds the bench with Verilator (``--binary --timing``, two threads) as
+       the sign-off does, runs the twelve runs and fails if one fails or if all
+       of them take more than 40 s together.
+   * - ``make model-test``
+     - Runs the pytest tests of the model.
+   * - ``make vectors``
+     - Regenerates the vectors into ``build/tb/vectors`` and fails if they differ
+       from ``tests/cases``.
+   * - ``make slots48``
+     - Builds the bench with the design at ``SLOTS`` = 48 (bench define
+       ``TB_SLOTS48``) and runs it against the model's 48-slot vectors.
+   * - ``make four-state``
+     - Simulates both resets at their minimum length in Icarus with four-state
+       logic and fails on any unknown control or data output after the reset
+       has acted.
+
+When you change a run in the model, write the new vectors with
+``python3 model/tst_model.py --slots 64 --out tests/cases`` and
+``python3 model/tst_model.py --slots 48 --out tests/cases/slots48`` and commit
+them with the model. Each run is selected with ``+test=NAME``. The sign-off
+adds ``+period_ns``, which sets the ``core_clk`` period; ``fab_clk`` always runs
+at 2.5 ns. Run ``reset_both`` with ``+verilator+rand+reset+2`` so that it starts
+from a random state.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Finding or special case
+   * - ``workload``
+     - CLEAR and 512 adds back to back, a swap, and full-rate traffic on all
+       ports. Prints the figures below.
+     - R6, R12
+   * - ``multicast``
+     - A broadcast branch, multicast input slots, unprovisioned output slots,
+       invalid words carrying random data. Three frames of model-generated
+       ingress vectors are compared with the model's egress pins cycle by cycle.
+       Parity errors in the vectors are counted.
+     - ignored request bits
+   * - ``swap``
+     - ``ing_swap`` before arming, without ``ing_sof``, at a missing ``ing_sof``,
+       long after arming (exact frame) and at arming (a whole-frame change
+       inside a bounded window). Branches at the last three internal slots,
+       then a swap and adds right behind it, checked after a second swap.
+       SWAP and CLEAR in one write, a CLEAR that lands in the replay, a swap of
+       an empty configuration.
+     - R4, R5, R6, S4, requests while armed
+   * - ``remove``
+     - Eight consecutive adds in one internal slot and eight in the next,
+       checked after the swap and again after the other page becomes active.
+       40 removes and 20 adds in a full configuration. Double remove, ADD then
+       REMOVE and REMOVE then ADD of one output slot, REMOVE after CLEAR.
+     - R1, R2, R3
+   * - ``status``
+     - Rejects with reasons 1, 2 and 4 (and 3 at ``SLOTS`` = 48), unknown
+       opcodes, the first reject held, CLEAR_STATUS, NOP not counted, parity
+       counts per port and their saturation at 255, the CONFIG register.
+     - reject reasons, parity
+   * - ``ahb``
+     - ERROR for every wrong size, unaligned address, write to a read-only or
+       unmapped address and read of an unmapped address. IDLE, BUSY, SEQ and
+       unselected transfers, another slave's wait states, wait states while
+       the FIFO is full, ERROR while armed and full (also for a write that is
+       already waiting), status reads without wait states while armed.
+     - S3, bus responses
+   * - ``reset_core``
+     - Core reset at its minimum length in mid-traffic and in mid-provisioning,
+       ERROR while the core is in reset, a write in the first cycle after it,
+       counts zero, REMOVE of a branch that was active before the reset.
+     - R3, R7
+   * - ``reset_fab``
+     - Fabric reset at its minimum length in mid-traffic (traffic goes on) and
+       in mid-provisioning (unread requests are written again), a write in the
+       first cycle after it, transfers offered during the reset.
+     - R7, R8
+   * - ``reset_both``
+     - A random start with both resets at their minimum length, both resets
+       together in mid-traffic and in mid-provisioning, a reset in scan mode.
+     - random start
+   * - ``reset_cross``
+     - A core reset started in each of 48 core cycles after a request write,
+       and a fabric reset in each of 18 fabric cycles, covering the FIFO write,
+       the pointer crossing, the engine and a status refresh.
+     - S1, R7
+   * - ``frame``
+     - Missing ``ing_sof``, ``ing_sof`` early, late and at an odd phase, and a
+       swap at the new phase.
+     - phase change
+   * - ``idle``
+     - Idle, active and idle again. One port goes idle in mid-frame after
+       filling both pages and must send invalid words, then comes back in
+       mid-frame. The last branches are swapped out, then new ones in.
+     - R11, S2
+   * - ``make slots48``
+     - The runs above at ``SLOTS`` = 48 against the model's 48-slot vectors.
+     - R9
+   * - ``make four-state``
+     - No unknown output after both resets at their minimum length.
+     - R11
+
+Every run also checks these rules in every cycle once the resets have acted:
+
+* ``egr_data`` and ``egr_parity`` are zero whenever ``egr_valid`` is low, and
+  ``egr_parity`` is the even parity of ``egr_data`` when it is high.
+* Each egress slot carries exactly the word of its branch's input slot from
+  the ingress frame that began ``2N + 5`` cycles earlier, with its valid bit,
+  and an unprovisioned slot is invalid. The configuration of each frame follows
+  from the swaps that the bench made.
+* ``egr_sof`` is high exactly in the first cycle of each egress frame.
+* Egress outputs are low from the first ``core_clk`` edge of a core reset.
+* ``ahb_hreadyout`` and ``ahb_hresp`` follow AHB-Lite (wait states only where
+  allowed, a two-cycle ERROR, OKAY without wait states outside a transfer),
+  ``ahb_hrdata`` is zero outside the data phase of a read that ends OKAY, and
+  during the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+
+Figures
+-------
+
+The workload run prints its figures on lines that begin with ``FIGURE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - How it is measured
+     - Result
+   * - ``throughput_gbps``
+     - Valid egress words times 64 bits, over four whole egress frames in steady
+       state (the second to fifth frames after the swap), divided by their
+       length at the ``core_clk`` period. The occupancy (``occupancy_pct``) is
+       the share of egress slots that carried a valid word.
+     - 281.6 at 100% occupancy
+   * - ``latency_cycles``
+     - The largest difference, over every valid egress word of the run,
+       between the cycle in which the word was first presented and the cycle
+       in which it was sampled. The configuration holds a branch from input
+       slot 0 to output slot ``SLOTS - 1``.
+     - 387
+   * - ``reprovision_cycles``
+     - From the ``fab_clk`` edge that ends the data phase of the write carrying
+       the CLEAR (counted in ``core_clk`` cycles) to the edge that ends the first
+       STATUS read showing the engine idle with all 513 requests executed.
+     - 1,053
+   * - ``cycles``
+     - ``core_clk`` cycles of the run.
+     - 3,051
+
+The reprovisioning figure is an upper bound. Besides the crossing into the
+core domain, the 1,024 cycles of adds and the pipeline, it includes the age of
+the status copy (at most 40 ns, 44 cycles) and up to one fabric cycle of
+polling. At ``SLOTS`` = 48 the same run gives 281.6 Gb/s, 291 cycles of latency
+(``3N + 3``) and 803 cycles of reprovisioning for 384 adds.
+
+How the bench judges time
+-------------------------
+
+The bench drives inputs just after each rising edge and samples outputs just
+before the next one, so that the same bench runs on RTL and on zero-delay
+netlists. A few outcomes of the documents are bounded rather than exact, and
+the bench checks them as follows.
+
+* After a phase change of ``ing_sof``, egress contents are judged again from
+  the egress frame that starts ``3N + 5`` cycles after the change, and
+  ``egr_sof`` from ``2N + 5`` cycles after it. In between, only the zero data
+  of invalid words and the parity of valid words are checked.
+* After a core reset, ``egr_sof`` is judged from ``2N + 5`` cycles after the
+  first ``ing_sof`` that comes at least three edges after the release. Egress
+  contents stay judged, and must be invalid because the active configuration
+  is empty.
+* A swap armed close to an ``ing_sof`` may take either that frame or the next.
+  Each frame in that window must show one whole configuration, and once the
+  new one has appeared it must stay.
+* A swap takes effect at the internal frame boundary, ``N - 2`` cycles after
+  the ``ing_sof`` that carries ``ing_swap``, and ``armed`` stays set until then.
+  The runs therefore never fill the FIFO in that interval.
+* A transfer that starts within four ``fab_clk`` edges after ``core_rst_n``
+  falls, or within eight after it rises, may end OKAY or ERROR. Between those
+  bounds it must end in ERROR. A write that ends OKAY after the release must
+  be executed.
+
+What is not covered
+-------------------
+
+* The reject count saturating at 65,535 and the ``executed`` and ``swaps``
+  counts wrapping need far more requests than a run can afford.
+* Reason 3 can only occur at ``SLOTS`` below 64, because the slot fields are
+  six bits wide. It is tested in the 48-slot runs only.
+* The interface document gives no reject reason for opcodes 6 to 15, so the
+  reason field is not compared when such a request is the first reject.
+* An ADD that meets reasons 1 and 2 together is not tested, because the
+  documents do not order the two.
+* Words that change between the two cycles of their slot are not tested, since
+  you must hold each word for both cycles.
+* Clock gating is judged only at the outputs. Scan shift is covered by its own
+  simulation, not by this bench, and ``scan_out`` is not compared because it
+  carries the chains in the netlist.
