@@ -1,0 +1,99 @@
+Aucilla-TST design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the statement of work and the plan. Each finding below was
+worked through with a concrete case, and the plan carries each fix. A second
+reading of the plan added findings S1 to S4. The last column names the bench
+run (``test=NAME``) or flow run that covers each finding, as listed in the
+Aucilla-TST verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - The single-port connection memory has no write mask. Two adds from different ports placed in one internal slot overwrite each other's lane, and after the swap the first branch reads the wrong input slot.
+     - high
+     - Every standby write is a read-modify-write in a three-stage add pipeline that still takes one add every two cycles, and each read follows the previous add's write.
+     - ``test=remove`` (consecutive adds in one internal slot, checked after the swap), pipeline protocol model
+   * - R2
+     - Add results cannot reach software at the loop rate, so a remove by internal slot cannot name most branches.
+     - high
+     - REMOVE names the output port and slot, and the engine finds the internal slot from the standby words. Status keeps a reject count and the first reject. First fit is exact.
+     - ``test=remove`` (removes from a 512-add stream), reference model
+   * - R3
+     - A repeated remove, or one after a clear or a reset, reads stale lanes and clears another branch's busy bit.
+     - high
+     - A REMOVE is rejected unless the output-slot map holds its output slot.
+     - ``test=remove`` (double remove, remove after clear), ``test=reset_core`` (remove after reset)
+   * - R4
+     - The four slices receive a swap over AHB at different times, so for one frame the chip's word mixes two configurations.
+     - high
+     - Input ``ing_swap`` from the chip's frame generator. SWAP only arms, and the swap takes effect with the first frame whose ``ing_sof`` comes with ``ing_swap`` while armed.
+     - ``test=swap`` (``ing_swap`` before, at and long after arming, exact frame checked)
+   * - R5
+     - The engine resumes while the egress-address stage still replays the last slots, so an engine access and a replay write meet on one single-port macro.
+     - medium
+     - The engine places nothing until the egress-address stage has replayed the last internal slot.
+     - ``test=swap`` (branches at internal slots 125 to 127, swap, add right after), pipeline protocol model
+   * - R6
+     - A reprovisioning right after a swap waits for slot 0 and for the replay, and misses 1,100 cycles.
+     - high
+     - A CLEAR ends a replay. The figure counts from the CLEAR's beat with no swap pending.
+     - ``test=workload`` (``FIGURE reprovision_cycles``)
+   * - R7
+     - A reset of one domain alone resets only its own FIFO pointer, so old entries are replayed or unread ones overwritten.
+     - high
+     - Each reset is carried into the other domain, the FIFO and status handshake are held in reset on both sides, unread requests are discarded, and the slave answers ERROR while the core domain is in reset.
+     - ``test=reset_core``, ``test=reset_fab`` (each alone, mid-traffic and mid-provisioning, minimum length)
+   * - R8
+     - With a release synchronizer on ``fab_rst_n``, the first write after reset is lost but ends OKAY.
+     - high
+     - ``fab_rst_n`` is used without a release synchronizer. A write in the first cycle after it is held with wait states until the FIFO is ready and then queued.
+     - ``test=reset_fab`` (write in the first cycle after reset)
+   * - R9
+     - At ``SLOTS`` = 48, a per-side limit of 64 lets first fit fail below 96 internal slots.
+     - high
+     - The provisioning rule is ``SLOTS`` branches per port side, and first fit searches the ``2 x SLOTS`` live slots only.
+     - reference model, SLOTS = 48 simulation (outside the sign-off bench)
+   * - R10
+     - A register file's clock pins on a shared leaf delay their neighbours, and gated branches open skew beyond the 30 ps window at port registers.
+     - medium
+     - Each macro's clock pins get a leaf buffer of their own. Each wall's port registers hang on one gate, and the walls are matched.
+     - clock-tree stage skew report, sign-off clocks check (not yet run)
+   * - R11
+     - Gates tied to provisioning freeze state: an output register keeps a valid word, a re-enabled page replays old words, a gate closed in reset leaves outputs unknown.
+     - high
+     - Ingress groups are gated by port activity. Read side, crossbar and egress open when a swap is armed and close after a drain of four frames. Every gate is open in reset and scan mode.
+     - ``test=idle`` (idle, active, idle), four-state reset simulation
+   * - R12
+     - The datapath carries at most 281.6 Gb/s at 909 ps, so a figure compared with 282 fails at full load.
+     - medium
+     - The limit compares 281.6 Gb/s, the target's own definition. The bench measures whole frames in steady state and prints the occupancy.
+     - ``test=workload`` (``FIGURE throughput_gbps``)
+   * - S1
+     - A reset carried into the other domain asserts asynchronously into that domain's synchronous logic, so one bit of a pointer clears and another does not, and a running engine executes a stale entry.
+     - high
+     - Assertion and release of each carried reset are both synchronized, and a side clears its pointers only once it sees the other side held in reset.
+     - ``test=reset_cross`` (resets in each cycle of a transfer between the clocks)
+   * - S2
+     - An ingress port that goes idle stops its clock with both pages marked valid, and the output repeats its last two frames as valid data.
+     - high
+     - An ingress group closes only after two whole frames of invalid words, one into each page.
+     - ``test=idle`` (a port that goes idle after filling both pages)
+   * - S3
+     - Requests queued behind an armed swap fill the FIFO, the slave stalls the bus, and the status reads and other slices' writes that must come before ``ing_swap`` cannot be made.
+     - high
+     - While a swap is armed and the FIFO is full, a write to REQUEST ends in ERROR and its requests are discarded. Status reads never wait.
+     - ``test=ahb`` (write while armed and full)
+   * - S4
+     - A CLEAR that follows a SWAP in one write empties the busy maps before the swap takes effect, so every connection drops.
+     - high
+     - Once a swap is armed, no later request of any kind executes until the swap has taken effect.
+     - ``test=swap`` (swap and clear in one write), message protocol model
