@@ -105,7 +105,8 @@ restarts there (a phase change), as described under Special cases.
 Each egress frame carries the ingress frame that began ``2N + 5`` cycles
 earlier. Egress slot ``k`` is presented in cycles ``2N + 5 + 2k`` and
 ``2N + 6 + 2k`` counted from that ingress frame's ``ing_sof``, and ``egr_sof``
-is high in the first cycle of egress slot 0. At ``SLOTS`` = 64, ``egr_sof``
+is high in the first cycle of egress slot 0, in every frame, whether or not
+anything is switched. At ``SLOTS`` = 64, ``egr_sof``
 follows each ``ing_sof`` by 261 cycles, which is five cycles after the
 ``ing_sof`` two frames later.
 
@@ -161,7 +162,7 @@ the writes.
    * - Bits
      - Field
    * - ``[31:28]``
-     - Opcode: 0 NOP, 1 ADD, 2 REMOVE, 3 CLEAR, 4 SWAP, 5 CLEAR_STATUS. Codes 6 to 15 are rejected.
+     - Opcode: 0 NOP, 1 ADD, 2 REMOVE, 3 CLEAR, 4 SWAP, 5 CLEAR_STATUS. Codes 6 to 15 are rejected with reason 5.
    * - ``[26:24]``
      - Input port (ADD)
    * - ``[21:16]``
@@ -203,9 +204,33 @@ SWAP
     copied).
 CLEAR_STATUS
     Sets the reject count, the first rejected request and the parity counts
-    to zero.
+    to zero. A parity error sampled in the cycle that executes it is not
+    counted.
 NOP
-    Does nothing and is not counted.
+    Does nothing and is not counted. A NOP is dropped as it is read, even
+    while a swap is armed.
+
+.. list-table:: Reject reasons
+   :header-rows: 1
+
+   * - Reason
+     - Request
+     - Cause
+   * - 1
+     - ADD
+     - the output slot already has a source
+   * - 2
+     - ADD
+     - no internal slot is free for both ports
+   * - 3
+     - ADD, REMOVE
+     - a slot field is ``SLOTS`` or more
+   * - 4
+     - REMOVE
+     - no branch feeds the output slot
+   * - 5
+     - any
+     - opcode 6 to 15
 
 Provisioning rule
 ~~~~~~~~~~~~~~~~~
@@ -352,7 +377,7 @@ while the logic behind it is in reset.
      - Egress outputs low from the first ``core_clk`` edge of the reset. Ingress words are ignored until the third ``core_clk`` edge after release. The frame count starts at cycle 0 and follows the next ``ing_sof``.
      - Unchanged. Traffic goes on.
    * - AHB
-     - Every transfer gets ERROR until the fabric domain sees the core domain out of reset, at most 8 ``fab_clk`` cycles after ``core_rst_n`` rises.
+     - Every transfer gets ERROR until the fabric domain sees the core domain out of reset, at most 8 ``fab_clk`` cycles after ``core_rst_n`` rises. A write to ``REQUEST`` may then be held with a few wait states until the FIFO has left reset, and ends OKAY. A write that ends OKAY after ``core_rst_n`` falls but before the fabric domain sees the reset (about three ``fab_clk`` cycles) is discarded with the other unread requests.
      - During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and nothing is accepted. A transfer may start in the first cycle after release. A write to ``REQUEST`` may then be held with wait states, at most 8 ``fab_clk`` cycles, until the FIFO has left reset, and ends OKAY.
 
 Each reset is carried into the other domain through a synchronizer that

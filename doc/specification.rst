@@ -80,16 +80,21 @@ The request FIFO and the status handshake are held in reset on both sides
 while either domain is in reset. The link reset is a handshake:
 
 #. The fabric side asks for a link reset while ``fab_rst_n`` is low or while
-   it sees the core domain in reset.
+   it sees the core reset itself (not the core side's link reset, which
+   would hold both sides in reset for ever).
 #. The core side holds its half in reset while the core domain is in reset or
    while it sees that request. It reports its state back.
 #. The fabric side clears its write pointer and its copy of the read pointer
    only once it sees the core side in reset, and leaves reset when it sees the
    core side out of reset.
 
-Each signal is synchronized on assertion and on release. So neither side
-ever sees the other's pointer change while it is running, which would make
-the FIFO look full or hold stale entries. The minimum reset lengths in the
+Each signal is synchronized on assertion and on release. So the core side
+never sees the write pointer change while it is running, which would make it
+execute stale entries. After a core reset alone the read pointer clears at
+once, while the fabric side runs for up to three cycles before it sees the
+reset. A write accepted in that window is discarded with the other unread
+requests, and nothing of it persists. The status snapshot register has no
+reset, because it must stay still while the fabric side may be capturing it. The minimum reset lengths in the
 interface document cover this round trip inside the reset.
 
 Pipeline
@@ -128,8 +133,11 @@ stage ``t`` falls in cycle ``N - 2 + s`` counted from ``F``'s ``ing_sof``.
      - write each enabled egress macro and its valid bit at the output slot
      - east wall
 
-The ingress macro is written at input slot ``i`` in cycle ``2i + 1``, from the
-input register that sampled the pin in cycle ``2i``. The last write of frame
+The input registers sample the pins in every cycle. The ingress macro is
+written at input slot ``i`` in cycle ``2i + 1``, from the sample of cycle
+``2i``, and only for a valid word. The valid array is written in every slot.
+``ing_sof`` and ``ing_swap`` are registered like the data, and after an
+``ing_sof`` at a new phase the counts restart in the second cycle. The last write of frame
 ``F`` is in cycle ``N - 1``, one cycle before the internal frame's first read
 in cycle ``N``. The egress macro is read at output slot ``k`` in cycle
 ``2N + 3 + 2k``, one cycle after the last egress write of the frame in cycle
@@ -188,7 +196,10 @@ the standby configuration in flip-flops:
      - 2 x 8 x 128
      - copy of the busy maps taken at the swap, read by the datapath
 
-An ADD runs in a three-stage pipeline that accepts one add every two cycles:
+An ADD runs in a pipeline that accepts one add every two cycles. The plan
+has three stages; the RTL gives the find-first search its own register
+stage, so stage 2 below is split in two (find, then read with the maps
+updated):
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +213,17 @@ An ADD runs in a three-stage pipeline that accepts one add every two cycles:
    * - 3
      - merge the branch's lanes into the three words and write them back
 
-Stage 3 of one add falls in stage 1 of the next, so the next add's read sees
+The macro read data feeds the merged write data combinationally within the
+write cycle, so the merge logic must sit beside the macros. Stage 3 of one add falls in stage 1 of the next, so the next add's read sees
 the words just written, even when consecutive adds share an internal slot. A
 stage may be split for timing as long as one add still enters every two
 cycles and every read follows the previous add's write.
+
+Every request other than ADD waits until the add pipeline has drained, and
+a REMOVE holds the engine until its search ends. The engine decodes one
+request ahead. ``executed`` counts an ADD at its find stage, a SWAP when it
+arms and a REMOVE when its search ends or it is rejected. CLEAR also clears
+the dirty map.
 
 Each connection-memory word holds eight fields, one in each byte lane: the
 input slot for input port ``p`` in the ingress-address word (lane ``p``), and
@@ -234,6 +252,14 @@ writes the word into slot ``s`` of the other page in the next cycle if ``s``
 is in the replay map. The engine places nothing until the egress-address stage
 has replayed the last internal slot, four cycles behind stage ``t``. A CLEAR
 ends a replay at once, because after a clear no stale field can be enabled.
+
+``replay_busy`` is high from the cycle after ``swap_take`` to the last
+egress-address replay write, ``N + 3`` cycles after ``swap_take``, whatever
+the replay map holds. After ``replay_abort`` no further replay write starts,
+and a write already pending in that cycle still completes. The engine makes
+no standby access until three cycles after ``swap_take`` or two after
+``replay_abort``, so the two never meet on one macro. A swap request in the
+same cycle as ``frame_next`` is taken at the next ``frame_next``.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -476,8 +502,16 @@ idle slice stops almost all of its clock power.
      - at the swap
    * - Frame timing, engine control, FIFO and status
      - not gated
+   * - Connection-memory macros
+     - not gated, because standby writes come while the read side is idle
 
-Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
+The read-side, crossbar and egress drain lasts four ``frame_next`` pulses
+(between ``3N + 1`` and ``4N`` cycles). The ingress wall gate also opens for
+``ing_sof`` and the cycle after it, and the egress wall gate opens for the
+two edges that send ``egr_sof`` in every frame, so ``egr_sof`` never stops.
+The register-file wrapper has one clock, so an ingress macro's read clock is
+on its port's gate too. That is harmless, because a closed port holds only
+invalid words. Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
 clock pins get a leaf buffer of their own beside their port registers, and
 each wall's port registers hang on one gate, so that port registers stay
 within 30 ps of their mean arrival.
@@ -531,9 +565,16 @@ Sizes and margins
      - ingress 410 ps in, egress 365 ps out, AHB 1.25 ns each way
      - 472 ps for the ingress input logic, 517 ps for the egress output path, 1.175 ns for AHB logic
 
-``SLOTS`` is 64. The count at the first synthesis decides whether it moves
-(accepted 48 to 64, with the slot grain following). The size estimate is in
-the table below.
+``SLOTS`` is 64. The first synthesis (ORFS, ASAP7 slow corner, 909 ps) gave
+67,049 cells and 14,603 um2 of which 6,661 um2 are macros, about 8,000 um2 of
+standard cells. At ``SLOTS`` = 48 it gave 64,465 cells, because the macros,
+the maps' 128-bit storage and the valid arrays stay at full size. Moving
+``SLOTS`` would give up a quarter of the slots for 4% of the cells, so it
+stays at 64, and the planned size is corrected to about 67,000 synthesized
+cells. The path-assignment unit alone synthesizes to 22,770 cells with 5,169
+flip-flops, above its estimate, mostly in the map selection muxes and the
+synchronous resets, which ASAP7 builds from a gate in front of each flip-flop.
+The plan's estimate is kept below for reference.
 
 .. list-table::
    :header-rows: 1

@@ -416,9 +416,9 @@ class Script:
     def wait_armed(self):
         self.emit('WAIT_ARMED')
 
-    def swap_next(self, note=''):
+    def swap_next(self, note='', replay_seen=True):
         # A CLEAR queued behind the SWAP ends the replay before STATUS can show it
-        replay_seen = 0 if self.model.clear_queued else 1
+        replay_seen = 0 if self.model.clear_queued or not replay_seen else 1
         table = self.new_table(self.model.take_swap())
         self.emit('SWAP_NEXT', a=replay_seen, b=table, note=note or 'table %d' % table)
         return table
@@ -467,16 +467,17 @@ class Script:
 
     def end(self):
         self.drain()
-        self.emit('END')
+        self.emit('END', c=0x454E44)
 
     # Resets
 
-    def reset_core(self, cycles=16, first_low=0, first_high=0, probe=True):
+    def reset_core(self, cycles=16, first_low=0, first_high=0, probe=True, ports=None):
         self.model.reset_core()
         self.emit('RESET_CORE', a=1 if probe else 0, c=cycles, note='%d core cycles' % cycles)
         word = pair(first_low, first_high)
         self.execute_pair(word)
         self.data(word, 'first write after release')
+        self.data(0 if ports is None else 0x100 | ports, 'ports active from the reset on')
 
     def reset_fab(self, cycles=8, first_low=0, first_high=0):
         self.emit('RESET_FAB', c=cycles, note='%d fabric cycles' % cycles)
@@ -484,12 +485,13 @@ class Script:
         self.execute_pair(word)
         self.data(word, 'first write after release')
 
-    def reset_both(self, core_cycles=16, fab_cycles=8, first_low=0, first_high=0):
+    def reset_both(self, core_cycles=16, fab_cycles=8, first_low=0, first_high=0, ports=None):
         self.model.reset_core()
         self.emit('RESET_BOTH', b=fab_cycles, c=core_cycles)
         word = pair(first_low, first_high)
         self.execute_pair(word)
         self.data(word, 'first write after release')
+        self.data(0 if ports is None else 0x100 | ports, 'ports active from the reset on')
 
     def block(self, requests, interrupt=INTERRUPT_NONE, delay=0, first_low=0, first_high=0, note=''):
         """Back-to-back writes, optionally cut by a reset after delay fabric cycles."""
@@ -533,7 +535,7 @@ class Script:
         self.data(self.model.parity_word(), 'PARITY')
 
 
-# Scenario helpers
+# Scenario builders
 
 def full_mapping(rng, slots):
     """Every output slot fed once, every input slot used once, one branch of largest latency."""
@@ -933,35 +935,48 @@ def slowest_removes(model, out_port):
 
 
 def run_reset_core(slots):
-    script = Script('reset_core', slots, watchdog_us=18)
+    script = Script('reset_core', slots, watchdog_us=24)
     rng = random.Random(17)
     script.traffic(TRAFFIC_FULL)
-    mapping = random_mapping(rng, slots, 4 * slots)
-    script.write_requests([request_clear()] + adds(mapping), note='first configuration')
+    first = full_mapping(rng, slots)
+    script.write_requests([request_clear()] + adds(first), note='every output slot used')
     script.wait_done()
     script.swap()
     script.parity_inject(0x0F, 2)
     script.check_parity()
-    script.wait_frames(1)
 
-    # Core reset in mid-traffic, then a remove of a branch that was active
-    used = sorted(mapping)[:2]
-    script.reset_core(16, request_add(1, 1, 1, 1), request_add(2, 2, 2, 2))
+    # Core reset in mid-traffic with a swap armed; ports 0 to 3 stay idle from then on
+    outputs = sorted(first)
+    rng.shuffle(outputs)
+    script.write(request_remove(*outputs[0]), request_remove(*outputs[1]), note='standby differs')
+    script.write(request_swap(), note='swap armed at the reset')
+    script.wait_armed()
+    script.reset_core(16, request_add(1, 1, *outputs[2]), request_add(2, 2, *outputs[3]), ports=0xF0)
     script.wait_done('counts after the core reset')
     script.check_parity()
-    script.write(request_remove(*used[0]), request_remove(*used[1]), note='remove after reset')
+    script.emit('SWAP_IGNORED', a=0, note='ing_swap after the reset, nothing armed')
+    script.write(request_remove(*outputs[4]), request_remove(*outputs[5]), note='remove after reset')
     script.wait_done()
+
+    # Every output slot again without a CLEAR: stale maps would reject adds
+    second = full_mapping(rng, slots)
+    script.write_requests(adds(second), note='full configuration without a CLEAR')
+    script.wait_done()
+    script.swap()
     script.wait_frames(1)
 
-    # Core reset in mid-provisioning
-    second = full_mapping(rng, slots)
-    script.block([request_clear()] + adds(second), interrupt=INTERRUPT_CORE, delay=60,
+    # Core reset in mid-provisioning, then a partial configuration
+    third = full_mapping(rng, slots)
+    script.block([request_clear()] + adds(third), interrupt=INTERRUPT_CORE, delay=60,
                  first_low=request_add(3, 3, 3, 3), note='full configuration cut by a core reset')
     script.wait_done('nothing survives the core reset')
-    script.write_requests([request_clear()] + adds(second), note='full configuration again')
+    partial = random_mapping(rng, slots, 2 * slots, exclude=[(3, 3)])
+    script.write_requests(adds(partial), note='partial configuration without a CLEAR')
     script.wait_done()
     script.swap()
     script.wait_frames(2)
+    script.traffic(TRAFFIC_FULL)
+    script.wait_frames(3)
     script.end()
     return script
 
@@ -998,7 +1013,7 @@ def run_reset_fab(slots):
 
 
 def run_reset_both(slots):
-    script = Script('reset_both', slots, watchdog_us=16)
+    script = Script('reset_both', slots, watchdog_us=20)
     rng = random.Random(19)
     script.traffic(TRAFFIC_RANDOM, percent=85)
     mapping = random_mapping(rng, slots, 3 * slots)
@@ -1006,14 +1021,23 @@ def run_reset_both(slots):
     script.wait_done()
     script.swap()
     script.wait_frames(1)
-    script.reset_both(16, 8, request_add(4, 4, 4, 4))
+
+    # Both resets during the replay of a swap; ports 4 to 7 stay idle from then on
+    script.write_requests(adds(random_mapping(rng, slots, 40, exclude=list(mapping))), note='changes to replay')
+    script.write(request_swap())
+    script.wait_armed()
+    script.swap_next(replay_seen=False)
+    script.wait_cycles(script.frame + 40)
+    script.reset_both(16, 8, request_add(4, 4, 4, 4), ports=0x0F)
     script.wait_done()
     script.block([request_clear()] + adds(mapping), interrupt=INTERRUPT_BOTH, delay=40,
                  note='provisioning cut by both resets')
     script.wait_done()
-    script.write_requests([request_clear()] + adds(mapping), note='configuration again')
+    script.write_requests(adds(mapping), note='configuration again without a CLEAR')
     script.wait_done()
     script.swap()
+    script.wait_frames(2)
+    script.traffic(TRAFFIC_RANDOM, percent=85)
     script.wait_frames(1)
     script.scan_reset()
     script.wait_done('state after the reset in scan mode')
@@ -1028,8 +1052,7 @@ def run_reset_cross(slots):
     script.wait_done()
     script.reset_sweep(0, 0, 47, request_add(1, 2, 3, 4), request_add(5, 6, 7, 8))
     script.reset_sweep(1, 0, 17, request_add(2, 3, 4, 5), request_add(6, 7, 0, 9))
-    script.emit('DRAIN')
-    script.emit('END')
+    script.end()
     return script
 
 
