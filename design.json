@@ -61,7 +61,7 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cross",
       "+test=frame",
       "+test=idle"

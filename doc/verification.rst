@@ -80,8 +80,8 @@ Test plan
        REMOVE and REMOVE then ADD of one output slot, REMOVE after CLEAR.
      - R1, R2, R3
    * - ``status``
-     - Rejects with reasons 1, 2 and 4 (and 3 at ``SLOTS`` = 48), unknown
-       opcodes, the first reject held, CLEAR_STATUS, NOP not counted, parity
+     - Rejects with reasons 1, 2, 4 and 5 (and 3 at ``SLOTS`` = 48), the
+       first reject held, CLEAR_STATUS, NOP not counted, parity
        counts per port and their saturation at 255, the CONFIG register.
      - reject reasons, parity
    * - ``ahb``
@@ -92,9 +92,12 @@ Test plan
        already waiting), status reads without wait states while armed.
      - S3, bus responses
    * - ``reset_core``
-     - Core reset at its minimum length in mid-traffic and in mid-provisioning,
-       ERROR while the core is in reset, a write in the first cycle after it,
-       counts zero, REMOVE of a branch that was active before the reset.
+     - Core reset at its minimum length in mid-traffic with a swap armed and in
+       mid-provisioning, ERROR while the core is in reset, a write in the first
+       cycle after it, counts zero, ``ing_swap`` ignored afterwards, REMOVE of a
+       branch that was active before the reset. Four ports stay idle from the
+       reset on and must send invalid words, and the configuration is built
+       again without a CLEAR, so stale maps or valid bits would show.
      - R3, R7
    * - ``reset_fab``
      - Fabric reset at its minimum length in mid-traffic (traffic goes on) and
@@ -103,7 +106,8 @@ Test plan
      - R7, R8
    * - ``reset_both``
      - A random start with both resets at their minimum length, both resets
-       together in mid-traffic and in mid-provisioning, a reset in scan mode.
+       together during the replay of a swap and in mid-provisioning, a reset in
+       scan mode.
      - random start
    * - ``reset_cross``
      - A core reset started in each of 48 core cycles after a request write,
@@ -214,8 +218,6 @@ What is not covered
   counts wrapping need far more requests than a run can afford.
 * Reason 3 can only occur at ``SLOTS`` below 64, because the slot fields are
   six bits wide. It is tested in the 48-slot runs only.
-* The interface document gives no reject reason for opcodes 6 to 15, so the
-  reason field is not compared when such a request is the first reject.
 * An ADD that meets reasons 1 and 2 together is not tested, because the
   documents do not order the two.
 * Words that change between the two cycles of their slot are not tested, since

@@ -38,7 +38,7 @@ def test_reasons_and_first_reject_held():
     assert add(model, 1, 48, 0, 1) == ('reject', reference.REASON_RANGE)
     assert model.execute(reference.request_remove(0, 63)) == ('reject', reference.REASON_RANGE)
     assert model.execute(reference.request_remove(2, 2)) == ('reject', reference.REASON_NO_BRANCH)
-    assert model.execute(9 << 28) == ('reject', None)
+    assert model.execute(9 << 28) == ('reject', reference.REASON_OPCODE)
     assert model.reject_count == 5
     value, mask = model.reject_word()
     assert value & reference.MASK32 == reference.request_add(1, 1, 0, 0)
@@ -155,5 +155,5 @@ def test_every_run_builds_at_both_sizes():
         for name in reference.RUNS:
             script = reference.build(name, slots, vectors)
             assert script.lines[0][0] >> 56 == reference.COMMANDS['HEADER']
-            assert script.lines[-1][0] >> 56 == reference.COMMANDS['END']
+            assert script.lines[-1][0] == 0x454E44
         assert len(vectors['multicast_egress']) == 5 * 2 * slots + 5

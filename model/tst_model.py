@@ -21,6 +21,7 @@ REASON_SOURCE = 1
 REASON_NO_SLOT = 2
 REASON_RANGE = 3
 REASON_NO_BRANCH = 4
+REASON_OPCODE = 5
 
 # Register addresses
 ADDRESS_REQUEST = 0x00
@@ -220,7 +221,7 @@ class Slice:
             self.first_reject = None
             self.parity = [0] * PORTS
             return ('status cleared', None)
-        return self.reject(word, None)
+        return self.reject(word, REASON_OPCODE)
 
     def take_swap(self):
         if self.pending is None:
@@ -243,17 +244,12 @@ class Slice:
                 | (len(self.standby) << 16) | (self.executed << 48))
 
     def reject_word(self):
-        """Value and compare mask; the reason of an unknown opcode is not specified."""
+        """Value and compare mask of REJECT."""
         value = self.reject_count << 48
-        mask = MASK64
         if self.first_reject is not None:
             word, reason = self.first_reject
-            value |= word | (1 << 35)
-            if reason is None:
-                mask &= ~(7 << 32)
-            else:
-                value |= reason << 32
-        return value, mask
+            value |= word | (1 << 35) | (reason << 32)
+        return value, MASK64
 
     def parity_word(self):
         return sum(count << (8 * port) for port, count in enumerate(self.parity))
@@ -561,7 +557,7 @@ def adds(mapping, ignored=False, rng=None):
     return requests
 
 
-def random_mapping(rng, slots, count, sources_per_port=None, exclude=()):
+def random_mapping(rng, slots, count, exclude=()):
     outputs = [(port, out_slot) for port in range(PORTS) for out_slot in range(slots)
                if (port, out_slot) not in exclude]
     rng.shuffle(outputs)
@@ -945,7 +941,7 @@ def run_reset_core(slots):
     script.parity_inject(0x0F, 2)
     script.check_parity()
 
-    # Core reset in mid-traffic with a swap armed; ports 0 to 3 stay idle from then on
+    # Core reset in mid-traffic with a swap armed, ports 0 to 3 idle from then on
     outputs = sorted(first)
     rng.shuffle(outputs)
     script.write(request_remove(*outputs[0]), request_remove(*outputs[1]), note='standby differs')
@@ -958,7 +954,7 @@ def run_reset_core(slots):
     script.write(request_remove(*outputs[4]), request_remove(*outputs[5]), note='remove after reset')
     script.wait_done()
 
-    # Every output slot again without a CLEAR: stale maps would reject adds
+    # Every output slot again without a CLEAR, so stale maps would reject adds
     second = full_mapping(rng, slots)
     script.write_requests(adds(second), note='full configuration without a CLEAR')
     script.wait_done()
@@ -997,7 +993,7 @@ def run_reset_fab(slots):
     script.swap()
     script.wait_frames(1)
 
-    # Fabric reset in mid-provisioning; the unread requests are written again
+    # Fabric reset in mid-provisioning, unread requests written again
     second = full_mapping(rng, slots)
     keep = dict(list(second.items())[:-2])
     last = list(second.items())[-2:]
@@ -1022,7 +1018,7 @@ def run_reset_both(slots):
     script.swap()
     script.wait_frames(1)
 
-    # Both resets during the replay of a swap; ports 4 to 7 stay idle from then on
+    # Both resets during the replay of a swap, ports 4 to 7 idle from then on
     script.write_requests(adds(random_mapping(rng, slots, 40, exclude=list(mapping))), note='changes to replay')
     script.write(request_swap())
     script.wait_armed()

@@ -63,6 +63,7 @@ module aucilla_tst_tb;
   localparam bit [7:0] COMMAND_SCAN_RESET = 8'h1B;
   localparam bit [7:0] COMMAND_ARMED_FULL = 8'h1C;
   localparam bit [7:0] COMMAND_HEADER = 8'hFE;
+  localparam logic [63:0] END_WORD = 64'h0000_0000_0045_4e44;
 
   // Traffic modes
   localparam int TRAFFIC_IDLE = 0;
@@ -510,7 +511,7 @@ module aucilla_tst_tb;
       return;
     end
     if (frame_ambiguous[index])
-      check_ambiguous(index, slot, offset);
+      check_ambiguous(index, slot);
     else
       check_slot(index, frame_table[index], slot, offset);
     if (offset == FRAME - 1 && frame_ambiguous[index])
@@ -549,7 +550,7 @@ module aucilla_tst_tb;
     return egress_frame - ((egress_frame - index) % RING);
   endfunction
 
-  task automatic check_ambiguous(int index, int slot, longint offset);
+  task automatic check_ambiguous(int index, int slot);
     bit old_match;
     bit new_match;
     old_match = 1'b1;
@@ -869,6 +870,17 @@ module aucilla_tst_tb;
     fail("write never ended OKAY after the reset");
   endtask
 
+  task automatic wait_core_seen();
+    logic [63:0] value;
+    bit [1:0] response;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_register(ADDRESS_STATUS, value, response);
+      if (response == OKAY)
+        return;
+    end
+    fail("STATUS reads never ended OKAY after the core reset");
+  endtask
+
   // Status
   function automatic string status_text(logic [63:0] value);
     return $sformatf("armed %0d replay %0d busy %0d page %0d swaps %0d branches %0d executed %0d",
@@ -940,6 +952,9 @@ module aucilla_tst_tb;
   // Resets
   task automatic core_reset_begin();
     core_rst_n = 1'b0;
+    if (reset_ports[8])
+      traffic_ports = reset_ports[7:0];
+    reset_ports = 64'd0;
     active_table = 0;
     swap_next_sof = 1'b0;
     swap_every_sof = 1'b0;
@@ -978,6 +993,8 @@ module aucilla_tst_tb;
     end
     if (first_write != 64'd0)
       write_retry(first_write);
+    else
+      wait_core_seen();
   endtask
 
   task automatic fab_reset_pulse(int cycles, logic [63:0] first_write, int first_wait_limit);
@@ -1012,15 +1029,17 @@ module aucilla_tst_tb;
       @(fab_sample);
     if (first_write != 64'd0)
       write_retry(first_write);
+    else
+      wait_core_seen();
   endtask
 
   // Command interpreter
   int pc;
   longint reprovision_start;
   bit reprovision_marked;
+  logic [63:0] reset_ports;
   bit reprovision_measuring;
   int reprovision_cycles;
-  bit figures_printed;
 
   function automatic logic [63:0] next_word();
     pc++;
@@ -1075,7 +1094,11 @@ module aucilla_tst_tb;
       if (opcode != COMMAND_WRITE && opcode != COMMAND_TRANSFER && opcode != COMMAND_HEADER)
         $display("bench: core cycle %0d, %s", core_cycle, command_name(opcode));
       case (opcode)
-        COMMAND_END: return;
+        COMMAND_END: begin
+          if (command !== END_WORD)
+            fail($sformatf("script word %0d is %h, not a command", pc - 1, command));
+          return;
+        end
         COMMAND_HEADER: ;
         COMMAND_WRITE: command_write(field_c);
         COMMAND_WRITE_RETRY: write_retry(next_word());
@@ -1093,9 +1116,19 @@ module aucilla_tst_tb;
         COMMAND_WAIT_CYCLES: wait_core_cycles(field_c);
         COMMAND_WAIT_FRAMES: wait_frames(field_c);
         COMMAND_DRAIN: drain_frames();
-        COMMAND_RESET_CORE: core_reset_pulse(field_c, field_a[0], next_word());
+        COMMAND_RESET_CORE: begin
+          logic [63:0] first;
+          first = next_word();
+          reset_ports = next_word();
+          core_reset_pulse(field_c, field_a[0], first);
+        end
         COMMAND_RESET_FAB: fab_reset_pulse(field_c, next_word(), 8);
-        COMMAND_RESET_BOTH: both_reset_pulse(field_c, field_b, next_word());
+        COMMAND_RESET_BOTH: begin
+          logic [63:0] first;
+          first = next_word();
+          reset_ports = next_word();
+          both_reset_pulse(field_c, field_b, first);
+        end
         COMMAND_BLOCK: command_block(field_a, field_b, field_c);
         COMMAND_CHECK_PARITY: check_parity_counts(next_word());
         COMMAND_PARITY_INJECT: command_parity_inject(field_a, field_c);
@@ -1209,7 +1242,6 @@ module aucilla_tst_tb;
   endtask
 
   task automatic command_swap_ignored(bit [7:0] kind);
-    longint start;
     if (kind == 0) begin
       swap_ignored_sof = 1'b1;
       while (swap_ignored_sof)
@@ -1292,7 +1324,6 @@ module aucilla_tst_tb;
     $display("FIGURE occupancy_pct %.1f", occupancy);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE reprovision_cycles %0d", reprovision_cycles);
-    figures_printed = 1'b1;
   endtask
 
   task automatic command_vectors(int table_number);
@@ -1363,7 +1394,6 @@ module aucilla_tst_tb;
   task automatic command_reset_sweep(bit [7:0] kind, int first, int last, logic [63:0] word);
     logic [63:0] status;
     logic [63:0] value;
-    bit [1:0] response;
     int tag;
     for (int offset = first; offset <= last; offset++) begin
       drain_bus();
@@ -1373,9 +1403,6 @@ module aucilla_tst_tb;
         while (core_cycle < result_core_cycle[tag] + offset)
           @(core_sample);
         core_reset_pulse(16, 1'b0, 64'd0);
-        do
-          read_register(ADDRESS_STATUS, value, response);
-        while (response != OKAY);
         wait_fab_cycles(24);
         read_okay(ADDRESS_STATUS, value);
         if (value !== 64'd0)
@@ -1540,9 +1567,9 @@ module aucilla_tst_tb;
     reset_probe_data = 64'd0;
     pc = 0;
     reprovision_marked = 1'b0;
+    reset_ports = 64'd0;
     reprovision_measuring = 1'b0;
     reprovision_cycles = 0;
-    figures_printed = 1'b0;
     poll_done_cycle = 0;
     for (int index = 0; index < RING; index++) begin
       frame_start[index] = 0;
