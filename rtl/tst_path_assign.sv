@@ -333,14 +333,23 @@ module tst_path_assign #(
   assign standby_write = standby_write_q;
 
   // The macro has no write mask, so the words read in the cycle before are
-  // written back whole with the branch's lanes merged in.
+  // written back whole with the branch's lanes merged in. Each lane is
+  // selected by a constant index, because Yosys turns a lane write at a
+  // variable offset into a shift by a negative amount, which Verilator
+  // simulates as no shift at all.
   always_comb begin
     standby_wdata_ingress = standby_rdata_ingress;
     standby_wdata_select = standby_rdata_select;
     standby_wdata_egress = standby_rdata_egress;
-    standby_wdata_ingress[8 * place_input_port_q +: 8] = {2'b00, place_input_slot_q};
-    standby_wdata_select[8 * place_output_port_q +: 8] = {5'b00000, place_input_port_q};
-    standby_wdata_egress[8 * place_output_port_q +: 8] = {2'b00, place_output_slot_q};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (place_input_port_q == 3'(lane)) begin
+        standby_wdata_ingress[8 * lane +: 8] = {2'b00, place_input_slot_q};
+      end
+      if (place_output_port_q == 3'(lane)) begin
+        standby_wdata_select[8 * lane +: 8] = {5'b00000, place_input_port_q};
+        standby_wdata_egress[8 * lane +: 8] = {2'b00, place_output_slot_q};
+      end
+    end
   end
 
   // Remove search
