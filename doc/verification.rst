@@ -71,7 +71,9 @@ Test plan
        inside a bounded window). Branches at the last three internal slots,
        then a swap and adds right behind it, checked after a second swap.
        SWAP and CLEAR in one write, a CLEAR that lands in the replay, a swap of
-       an empty configuration.
+       an empty configuration. Two configurations in which the output ports of
+       each pair (0 and 1, 2 and 3, and so on) hold different numbers of
+       branches, one of them none, swapped in one after the other.
      - R4, R5, R6, S4, requests while armed
    * - ``remove``
      - Eight consecutive adds in one internal slot and eight in the next,
@@ -83,6 +85,8 @@ Test plan
      - Rejects with reasons 1, 2, 4 and 5 (and 3 at ``SLOTS`` = 48), the
        first reject held, CLEAR_STATUS, NOP not counted, parity
        counts per port and their saturation at 255, the CONFIG register.
+       A reject count past 255, read exactly at 282 and, after a
+       CLEAR_STATUS, at 270, from removes of empty output slots.
      - reject reasons, parity
    * - ``ahb``
      - ERROR for every wrong size, unaligned address, write to a read-only or
@@ -119,9 +123,10 @@ Test plan
        swap at the new phase.
      - phase change
    * - ``idle``
-     - Idle, active and idle again. One port goes idle in mid-frame after
-       filling both pages and must send invalid words, then comes back in
-       mid-frame. The last branches are swapped out, then new ones in.
+     - Idle, active and idle again. Ports 0 and 2 go idle in mid-frame after
+       filling both pages, while branches from both stay active, and their
+       branches must carry invalid words. They come back in mid-frame five
+       frames later. The last branches are swapped out, then new ones in.
      - R11, S2
    * - ``make slots48``
      - The runs above at ``SLOTS`` = 48 against the model's 48-slot vectors.
@@ -210,6 +215,88 @@ the bench checks them as follows.
   falls, or within eight after it rises, may end OKAY or ERROR. Between those
   bounds it must end in ERROR. A write that ends OKAY after the release must
   be executed.
+
+Mutants
+-------
+
+The sign-off's mutant check runs the twelve runs against mutated copies of the
+RTL. The last run (default seed) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Needed
+     - Proved equivalent and replaced
+   * - All modules
+     - 24 of 30
+     - 26
+     - 2
+   * - Control logic
+     - 16 of 20
+     - 14
+     - 0
+
+The survivors below change no output, as the documents and the RTL show, so
+no test can catch them. Each is named as in ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Place
+     - Change
+     - Why no output changes
+   * - ``rtl/tst_conn_mem.sv:158``
+     - ``u_conn_mem.wdata_b[175]`` inverted, bit 7 of lane 5 of the
+       egress-address word
+     - An egress-address lane carries a six-bit output slot. The datapath and
+       the remove search read only those bits, and the replay copies the word
+       whole.
+   * - ``rtl/tst_path_assign.sv:348``
+     - bit 4 of the constant in the crossbar-select lane of a placed branch
+     - A select lane carries a three-bit input port. Bits 3 to 7 are never
+       read.
+   * - ``rtl/tst_path_assign.sv:447``
+     - the load of ``enable_input_q`` (port 5) stuck at 1, so it also loads
+       in reset
+     - In reset the map is loaded from the input busy map, which the same
+       reset clears at its first edge. The map is zero from the second edge,
+       and a core reset lasts at least 16 cycles.
+   * - ``rtl/tst_path_assign.sv``, ``enable_output_q``
+     - bit 0 of the address constant of a write inverted, so the reset of
+       output port 7's enable map clears port 6's instead
+     - Port 7 keeps its map across a core reset until the next swap reloads
+       it. Until then every input enable is zero, so port 7 writes only
+       invalid words into egress pages that hold only invalid words.
+   * - ``rtl/tst_ingress_port.sv:112`` and ``:111``
+     - ingress read enable of port 6, and of port 1, stuck at 1
+     - An output port is enabled in an internal slot only together with the
+       input port of its branch. The crossbar never passes on a word from a
+       read that the enable maps did not ask for.
+   * - ``rtl/tst_ingress_port.sv:73``
+     - ``idle_q[7]`` of port 0 cleared in the cycles without a write
+     - This only turns the finished count (``N``) back to zero, so the port's
+       gate opens again and writes more invalid words into pages that hold
+       only invalid words. The idle window never gets shorter.
+   * - ``rtl/tst_path_assign.sv:318``
+     - ``standby_write_q`` set in reset
+     - The write in reset lands in internal slot 0 of a page whose
+       configuration the reset empties. A later add there rewrites its own
+       lanes, and no other lane of that slot is enabled.
+   * - ``rtl/tst_frame_timer.sv:120``
+     - the drain count loaded with 6 instead of 4
+     - The read side, crossbar and egress stay clocked for two more frames
+       with empty enable maps, and the outputs are already low.
+   * - ``rtl/tst_path_assign.sv:420``
+     - the dirty map marked at the last placed slot in every cycle
+     - The replay copies extra words from the new active page into the other
+       page, which already holds the same configuration.
+
+The all-modules draw stays two short of its bar. These survivors need a proof
+of no effect rather than a better test, and the check stops each proof after
+about a minute.
 
 What is not covered
 -------------------

@@ -49,6 +49,19 @@ def test_reasons_and_first_reject_held():
     assert model.reject_word() == (0, reference.MASK64)
 
 
+def test_reject_count_goes_past_eight_bits_and_saturates():
+    model = reference.Slice()
+    for index in range(300):
+        assert model.execute(reference.request_remove(index % 8, index % 64)) == ('reject', reference.REASON_NO_BRANCH)
+    assert model.reject_word()[0] >> 48 == 300
+    model.execute(reference.request_clear_status())
+    assert model.reject_word() == (0, reference.MASK64)
+    model.reject_count = 0xFFFE
+    model.execute(reference.request_remove(0, 0))
+    model.execute(reference.request_remove(0, 0))
+    assert model.reject_word()[0] >> 48 == 0xFFFF
+
+
 def test_no_free_slot_only_beyond_the_provisioning_rule():
     for slots in (48, 64):
         model = reference.Slice(slots)

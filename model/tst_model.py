@@ -736,8 +736,28 @@ def run_swap(slots):
     script.swap_next()
     script.wait_done()
     script.wait_frames(2)
+
+    # Neighbouring output ports with different occupancy, then the reverse
+    counts = (slots, 0, 0, 9, 30, 1, 0, 12)
+    for flip in (0, 1):
+        mapping = neighbour_mapping(rng, slots, [counts[port ^ flip] for port in range(PORTS)])
+        script.write_requests([request_clear()] + adds(mapping),
+                              note='output branches %s' % ' '.join(str(counts[port ^ flip]) for port in range(PORTS)))
+        script.wait_done()
+        script.swap()
+        script.wait_frames(1)
+    script.wait_frames(1)
     script.end()
     return script
+
+
+def neighbour_mapping(rng, slots, counts):
+    """Branches on each output port as counted, from random input slots."""
+    mapping = {}
+    for out_port, count in enumerate(counts):
+        for out_slot in rng.sample(range(slots), count):
+            mapping[(out_port, out_slot)] = (rng.randrange(PORTS), rng.randrange(slots))
+    return mapping
 
 
 def run_remove(slots):
@@ -824,6 +844,17 @@ def run_status(slots):
     script.wait_done()
     script.read(ADDRESS_STATUS)
     script.read(ADDRESS_REJECT)
+
+    # Reject count past 255, from removes of empty output slots
+    empty = free_outputs(script.model)
+    removes = [request_remove(*empty[index % len(empty)]) for index in range(280)]
+    script.write_requests(removes, note='280 removes of empty output slots')
+    script.wait_done('282 rejects')
+    script.write(request_remove(*empty[-1]), request_clear_status(), note='clear status behind a reject')
+    script.write_requests(removes[:270], note='270 removes of empty output slots')
+    script.wait_done('270 rejects')
+    script.read(ADDRESS_REJECT)
+
     script.parity_inject(0xFF, 3)
     script.parity_inject(0x24, 5)
     script.check_parity()
@@ -1087,6 +1118,7 @@ def run_idle(slots):
     mapping = random_mapping(rng, slots, 6 * slots)
     for port in range(PORTS):
         mapping[(port, slots - 2)] = (2, port)
+        mapping[(port, slots - 1)] = (0, slots - 1 - port)
     script.write_requests([request_clear()] + adds(mapping), note='configuration while idle')
     script.wait_done()
     script.swap()
@@ -1094,7 +1126,7 @@ def run_idle(slots):
     script.traffic(TRAFFIC_FULL)
     script.wait_frames(3)
     script.wait_slot(slots // 3)
-    script.traffic(TRAFFIC_FULL, ports=0xFB)
+    script.traffic(TRAFFIC_FULL, ports=0xFA)
     script.wait_frames(5)
     script.wait_slot(slots // 2 + 1)
     script.traffic(TRAFFIC_FULL)
