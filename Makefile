@@ -25,12 +25,12 @@ include flow/flow.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 ci-early: ci-place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-ci: ci-signoff ci-early check-floorplan
+ci: model-test vectors four-state ci-signoff ci-early
 
 clean:
 	rm -rf build/*

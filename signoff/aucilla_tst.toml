@@ -37,3 +37,24 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out is ti
 # Workload for power
 [power]
 workload = "test=workload"
+
+# Port budgets that the specification leaves to the implementation
+# HRESETn comes from a register of the AHB system's reset controller beside the block.
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# Scan ports take half of their chain's clock period in functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every port in shift mode takes 40% of the 10 ns tester period.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -1,0 +1,59 @@
+# Aucilla-TST flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+
+export DESIGN_NAME = aucilla_tst
+export DESIGN_NICKNAME = aucilla_tst
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_BUILD)/platform/asap7
+
+export OPENROAD_EXE := $(shell command -v openroad)
+export YOSYS_EXE := $(shell command -v yosys)
+export OPENSTA_EXE := $(shell command -v sta)
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeregfile_128x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The macros ship one typical view, so the same view serves both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+RTL_LIST := $(wildcard $(PROJECT_ROOT)/rtl/READY)
+ifneq ($(RTL_LIST),)
+  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out sim/%,$(shell cat $(RTL_LIST))))
+else
+  export VERILOG_FILES = $(wildcard $(FLOW_BUILD)/scratch/rtl/*.sv)
+endif
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Leave adders to ABC; the stock full-adder map is slow at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export DIE_AREA = 0 0 154 216
+export CORE_AREA = 1.08 1.08 152.874 214.92
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/floorplan/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+
+# Scan chains by clock
+export SCAN_CHAINS = core_clk 0 13 fab_clk 14 15

@@ -1,0 +1,101 @@
+# Aucilla-TST implementation flow
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= $(shell command -v python3)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# Threads, pinned to their own cores
+THREADS := 8
+CPU_SET := 0-7
+
+# The ci variant places without timing or routability passes, to keep the check short.
+VARIANT ?= base
+ifeq ($(VARIANT),ci)
+  VARIANT_SETTINGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+endif
+
+PLATFORM_DIR := $(FLOW_BUILD)/platform/asap7
+RESULTS := $(FLOW_BUILD)/results/asap7/aucilla_tst/$(VARIANT)
+REPORTS := $(FLOW_BUILD)/reports/asap7/aucilla_tst/$(VARIANT)
+LOGS := $(FLOW_BUILD)/logs/asap7/aucilla_tst/$(VARIANT)
+
+ORFS = taskset -c $(CPU_SET) $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
+	FLOW_VARIANT=$(VARIANT) $(VARIANT_SETTINGS)
+OPENROAD = taskset -c $(CPU_SET) openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECK_FLOORPLAN = taskset -c $(CPU_SET) openroad -python -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.py \
+	--config $(FLOW_DIR)/config.mk --platform-config $(PLATFORM_DIR)/config.mk
+
+DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
+CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
+
+.PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
+	report-place image early clean-flow
+
+# Technology set-up
+platform: $(PLATFORM_DIR)/.generated
+
+$(PLATFORM_DIR)/.generated: $(FLOW_DIR)/tech/make_platform.py
+	$(PYTHON_EXE) $(FLOW_DIR)/tech/make_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
+
+# Floorplan scripts
+floorplan-tcl: $(FLOW_DIR)/floorplan/macros.tcl
+
+$(FLOW_DIR)/floorplan/macros.tcl $(FLOW_DIR)/floorplan/pins.tcl &: $(FLOW_DIR)/floorplan/floorplan.py $(FLOW_DIR)/config.mk
+	$(PYTHON_EXE) $(FLOW_DIR)/floorplan/floorplan.py --die-area "$(DIE_AREA)" --core-area "$(CORE_AREA)" \
+		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --make-tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
+		--macros $(FLOW_DIR)/floorplan/macros.tcl --pins $(FLOW_DIR)/floorplan/pins.tcl
+
+# Synthesis, then the scan swap on its database
+synth: platform
+	$(ORFS) synth
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=$(VARIANT) $(RESULTS)/1_synth.scan
+
+$(RESULTS)/1_synth.scan: $(RESULTS)/1_synth.odb $(FLOW_DIR)/scan/swap_flops.tcl
+	SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) $(FLOW_DIR)/scan/swap_flops.tcl 2>&1 | tee $(LOGS)/1_3_scan_swap.log
+	touch $@
+
+# Floorplan and placement
+floorplan: synth floorplan-tcl
+	$(ORFS) floorplan
+
+place: synth floorplan-tcl
+	$(ORFS) place
+
+# Continuous integration, RTL to global placement
+ci-place:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=ci ci-place-run
+
+ci-place-run: synth floorplan-tcl
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/checks/ci_place.tcl RUN_LOG_NAME_STEM=ci_place
+	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_place.odb
+
+test-floorplan-check: $(RESULTS)/3_place.odb
+	$(PROJECT_ROOT)/tests/cases/floorplan/run.sh $(RESULTS)/3_place.odb
+
+# Placement timing and picture
+report-place: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/reports/place_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
+
+image: $(RESULTS)/3_place.odb
+	taskset -c $(CPU_SET) openroad -python -no_splash -exit $(FLOW_DIR)/reports/placed_boxes.py \
+		$(RESULTS)/3_place.odb $(RESULTS)/3_place.boxes
+	$(PYTHON_EXE) $(FLOW_DIR)/reports/placed_image.py --boxes $(RESULTS)/3_place.boxes \
+		--out $(PROJECT_ROOT)/runs/images/placed.png
+
+# Early sign-off on the placed database
+early: $(RESULTS)/3_place.odb
+	taskset -c $(CPU_SET) signoff run $(PROJECT_ROOT)/signoff/aucilla_tst.toml --early $(RESULTS)/3_place.odb \
+		--out $(PROJECT_ROOT)/build/signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

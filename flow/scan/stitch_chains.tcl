@@ -1,0 +1,138 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# Follow a clock net back through buffers, inverters and clock gates to its port
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] == "INPUT" } {
+        return [$port getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver $pin
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort a chain's flops into a U: north up the west half, south down the east half
+proc order_chain { flops } {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr { [llength $by_x] / 2 }]
+  set up [lsort -real -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
+  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $up $down]
+}
+
+# Group the scan flops by clock
+set flops_by_clock {}
+foreach flop [$block getInsts] {
+  if { ![string match SDFH* [[$flop getMaster] getName]] } {
+    continue
+  }
+  set clock [clock_port [[$flop findITerm CLK] getNet]]
+  if { $clock == "" } {
+    error "scan: no clock port found for [$flop getName]"
+  }
+  lassign [$flop getLocation] x y
+  dict lappend flops_by_clock $clock [list $flop $x $y]
+}
+
+set chains [dict create]
+foreach { clock first last } $::env(SCAN_CHAINS) {
+  dict set chains $clock [list $first $last]
+}
+dict for {clock flops} $flops_by_clock {
+  if { ![dict exists $chains $clock] } {
+    error "scan: [llength $flops] scan flops on $clock, which has no chains"
+  }
+}
+
+set stitched 0
+dict for {clock range} $chains {
+  lassign $range first last
+  if { ![dict exists $flops_by_clock $clock] } {
+    error "scan: chains $first to $last are given to $clock, which clocks no scan flop"
+  }
+  set count [expr { $last - $first + 1 }]
+
+  # Cut the clock's flops into vertical strips, one a chain
+  set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
+  set total [llength $flops]
+  for { set k 0 } { $k < $count } { incr k } {
+    set chain [expr { $first + $k }]
+    set from [expr { $k * $total / $count }]
+    set to [expr { ($k + 1) * $total / $count - 1 }]
+    set members [lmap entry [order_chain [lrange $flops $from $to]] { lindex $entry 0 }]
+
+    # End no chain on a synchronizer's first stage
+    set tail [expr { [llength $members] - 1 }]
+    while { $tail > 0 && [string match *meta_q* [[lindex $members $tail] getName]] } {
+      incr tail -1
+    }
+    if { $tail < [llength $members] - 1 } {
+      set members [concat [lrange $members 0 [expr { $tail - 1 }]] \
+        [lrange $members [expr { $tail + 1 }] end] [list [lindex $members $tail]]]
+    }
+
+    # Link scan_in, the flops and scan_out
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if { $scan_in == "NULL" || $scan_out == "NULL" } {
+      error "scan: no port for chain $chain"
+    }
+    set previous [$scan_in getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $previous
+    }
+    foreach flop $members {
+      [$flop findITerm SI] connect $previous
+      set output [$flop findITerm QN]
+      set previous [$output getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "scan_chain_${chain}_[$flop getId]"]
+        $output connect $previous
+      }
+    }
+
+    # Drive scan_out from the last flop and drop its old driver if it is left idle
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if { $old != "NULL" && [llength [$old getBTerms]] == 0 } {
+      set loads 0
+      foreach pin [$old getITerms] {
+        if { [$pin isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads == 0 } {
+        foreach pin [$old getITerms] {
+          odb::dbInst_destroy [$pin getInst]
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    puts "scan: chain $chain on $clock, [llength $members] flops"
+    incr stitched [llength $members]
+  }
+}
+puts "scan: $stitched flops stitched"

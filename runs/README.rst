@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the block, at the slow corner for setup and the fast corner for hold, with
+5% OCV and the specification's clock uncertainty. Slack before clock tree synthesis uses ideal clocks, and the
+register-file and single-port macro timing is typical only, so every slack here is an estimate. Overflow is the
+global placer's estimate of congested routing tiles. No run has reached routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - `001 <001_centre_pair_overlap.rst>`_
+     - stand-in
+     - macro placement, failed
+     -
+     -
+     -
+     -
+     -
+     - 140 x 196 die
+   * - `002 <002_grid_m6_unconnected.rst>`_
+     - stand-in
+     - power grid, failed
+     -
+     -
+     -
+     -
+     -
+     - 140 x 196 die
+   * - `003 <003_constraints_after_scan_swap.rst>`_
+     - RTL
+     - macro placement, failed
+     - -251.9
+     - -31,643
+     -
+     -
+     -
+     - 140 x 196 die
+   * - `004 <004_first_placement.rst>`_
+     - RTL
+     - detailed placement
+     - 0 (+18.2)
+     - 0
+     - -11.6
+     - 0.38%
+     -
+     - 15,546, 47.9%
+   * - `005 <005_placement.rst>`_
+     - RTL
+     - detailed placement
+     - 0 (+9.6)
+     - 0
+     - -11.6
+     - 0.46%
+     -
+     - 15,545, 48.0%
+
+A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
+shows how much repair the fast corner will need.
+
+The layout picture of the latest run is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
+unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
+frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.
