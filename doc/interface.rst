@@ -232,6 +232,9 @@ NOP
      - any
      - opcode 6 to 15
 
+When an ADD has several causes, reason 3 is given before reason 1, and
+reason 1 before reason 2.
+
 Provisioning rule
 ~~~~~~~~~~~~~~~~~
 
@@ -429,6 +432,6 @@ The outcome where requests or events meet on one resource:
    * - SWAP with an empty standby configuration
      - Allowed. After it takes effect nothing is switched.
    * - ``ing_sof`` at a new phase
-     - The frame count restarts with it, and ``egr_sof`` follows the new phase from then on (``2N + 5`` cycles after each ``ing_sof``). The egress frames that start within ``3N`` cycles after the change carry undefined words, which may be marked valid. Parity and the zero data of invalid words still hold. Later frames are correct.
+     - The frame count restarts with it, and ``egr_sof`` follows the new phase from then on (``2N + 5`` cycles after each ``ing_sof``). The egress frames that start within ``3N`` cycles after the change carry undefined words, which may be marked valid, and within the first ``2N + 5`` cycles ``egr_sof`` may also come at the old phase. Parity and the zero data of invalid words still hold. Later frames are correct.
    * - Requests during either reset
      - Not accepted. FIFO contents are discarded.
