@@ -26,12 +26,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
-RTL_LIST := $(wildcard $(PROJECT_ROOT)/rtl/READY)
-ifneq ($(RTL_LIST),)
-  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out sim/%,$(shell cat $(RTL_LIST))))
-else
-  export VERILOG_FILES = $(wildcard $(FLOW_BUILD)/scratch/rtl/*.sv)
+ifeq ($(wildcard $(PROJECT_ROOT)/rtl/READY),)
+  $(error rtl/READY is missing, so the RTL file list is not known)
 endif
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out sim/%,$(shell cat $(PROJECT_ROOT)/rtl/READY)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 909

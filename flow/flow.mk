@@ -12,10 +12,10 @@ SHELL := /bin/bash
 THREADS := 8
 CPU_SET := 0-7
 
-# The ci variant places without timing or routability passes, to keep the check short.
+# The ci variant times one corner and places without timing or routability passes, to keep the check short.
 VARIANT ?= base
 ifeq ($(VARIANT),ci)
-  VARIANT_SETTINGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+  VARIANT_SETTINGS := CORNERS=slow REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
 PLATFORM_DIR := $(FLOW_BUILD)/platform/asap7
@@ -73,7 +73,7 @@ ci-place:
 ci-place-run: synth floorplan-tcl
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/checks/ci_place.tcl RUN_LOG_NAME_STEM=ci_place
-	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp.odb
+	$(CHECK_FLOORPLAN) --odb $(RESULTS)/3_3_place_gp_legal.odb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.odb

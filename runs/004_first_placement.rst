@@ -28,9 +28,8 @@ The early sign-off run on this database found four faults in the constraints:
   reset synchronizer's output matched no path there. The shift constraints bound the path from the port instead.
 * Scan shift mode loaded the egress ports with 5 fF. The 5 fF load belongs to the functional mode only, so shift
   mode now loads every output with 10 fF.
-* fab_rst_n, the scan ports in both modes and every functional port in shift mode have delays that no
-  [[timing.port]] entry of the sign-off configuration covers. These entries belong in the project's sign-off
-  configuration.
+* fab_rst_n, the scan ports in both modes and every functional port in shift mode had delays that no
+  [[timing.port]] entry of the sign-off configuration covered. The configuration now has entries for them.
 
 Before this run, a timing run on the floorplan showed that fab_rst_n reaches ahb_hresp, ahb_hreadyout and
 ahb_hrdata through logic only::
@@ -61,4 +60,7 @@ instead.
      - 0
    * - Exceptions without a reason
      - 8
-     - 0 (by inspection, see run 005)
+     - 0
+   * - Early sign-off
+     - FAIL (sdc, exceptions)
+     - PARTIAL, 5 passed

@@ -85,6 +85,21 @@ after the 410 ps input budget. The gate sits near the clock root, so its clock a
 lose that margin at the clock tree stage. The reset synchronizer's output fans out to 1,870 registers within
 400 ps, and registering the reset per unit would take it off the list.
 
-Hold was not repaired, since that follows the clock tree. The early sign-off run could not start, because the
-project held two lists of open items at the time (tb/pending and signoff/pending), which signoff refuses. Its
-checks of the revised constraints are therefore still to be seen.
+Hold was not repaired, since that follows the clock tree. The early sign-off run on this database passes, once
+the sign-off configuration carried port entries for fab_rst_n, the scan ports and the scan shift mode::
+
+   PASS  constrained  19 of 19 items passed, 149 s
+   PASS  exceptions   3 of 3 items passed, 150 s
+   PASS  sdc          21 of 21 items passed, 150 s
+   SIGNOFF PARTIAL aucilla_tst (not signed off): 5 passed
+
+Its first attempt could not start, because the project held two lists of open items at the time
+(tb/pending and signoff/pending), which the command refuses.
+
+The continuous-integration target builds the same RTL in its own variant, with one corner and without the timing
+and routability passes of global placement, and took 16 minutes on eight cores. Its constraint check was seen to
+fail on a copy of the functional constraints with one cell pattern misspelt and the egress output delays left
+out::
+
+   ci: FAIL constraints: Error: bad_func.sdc, 97 get_cells u_req_fifo.link_request_x* matches nothing
+   ci: FAIL constraints: check_setup reports unconstrained or unclocked objects

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 """Aucilla-TST floorplan and scan check"""
 
-# Run with: openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb --config flow/config.mk
-#           --platform-config build/flow/platform/asap7/config.mk
-
 import argparse
 import re
 import sys
 
 import odb
 
+# Floorplan and scan targets
 UTILIZATION = (45.0, 55.0)
 HALO = 2.0
 MACRO_GAP = 4.0
@@ -245,13 +243,21 @@ def driver(net):
     return None
 
 
+sources = {}
+
+
 def through_buffers_back(net):
     """Follow a net back through buffers to its source net."""
+    if net.getId() in sources:
+        return sources[net.getId()]
+    start = net.getId()
+    sources[start] = net
     for _ in range(64):
         pin = driver(net)
         if pin is None or not re.match(r"^(BUF|HB)", pin.getInst().getMaster().getName()):
-            return net
+            break
         net = pin.getInst().findITerm("A").getNet()
+    sources[start] = net
     return net
 
 
@@ -274,7 +280,16 @@ def loads_through_buffers(net, depth=0):
     return found
 
 
+clock_ports = {}
+
+
 def clock_port(net):
+    if net.getId() not in clock_ports:
+        clock_ports[net.getId()] = trace_clock(net)
+    return clock_ports[net.getId()]
+
+
+def trace_clock(net):
     for _ in range(64):
         for port in net.getBTerms():
             if port.getIoType() == "INPUT":

@@ -36,9 +36,10 @@ if { ![check_setup -verbose] } {
   lappend failures "constraints: check_setup reports unconstrained or unclocked objects"
 }
 
-# Legalize in this run only, so that every cell sits on the rails
-puts "ci: legalizing for the grid check"
+# Legalize a copy, so that every cell sits on the rails and clear of the macro halos
+puts "ci: legalizing a copy for the grid and floorplan checks"
 detailed_placement
+write_db $::env(RESULTS_DIR)/3_3_place_gp_legal.odb
 
 # Check every supply pin reaches the grid
 foreach net {VDD VSS} {

@@ -69,6 +69,14 @@ def on_tracks(low, high, count, grid):
     return snapped
 
 
+def write_if_changed(path, text):
+    """Leave an unchanged script alone, so that make does not rerun the floorplan."""
+    if path.exists() and path.read_text() == text:
+        return False
+    path.write_text(text)
+    return True
+
+
 def bus(name, high, low):
     return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
 
@@ -179,7 +187,7 @@ def write_macros(path, layout, core):
     lines.append("    error \"floorplan: macro [$inst getName] has no place in the floorplan\"")
     lines.append("  }")
     lines.append("}")
-    path.write_text("\n".join(lines) + "\n")
+    return write_if_changed(path, "\n".join(lines) + "\n")
 
 
 def write_pins(path, layout, die, core, tracks):
@@ -255,7 +263,7 @@ def write_pins(path, layout, die, core, tracks):
         scan += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     row("Scan", "south", "M5", scan, core[0] + EDGE_STRIP, core[2] - EDGE_STRIP, vertical)
 
-    path.write_text("\n".join(lines) + "\n")
+    return write_if_changed(path, "\n".join(lines) + "\n")
 
 
 def main():
@@ -277,10 +285,9 @@ def main():
 
     layout = plan(core, regfile, sram)
     log(f"placing {len(layout['macros'])} macros")
-    write_macros(Path(options.macros), layout, core)
-    log(f"wrote {options.macros}")
-    write_pins(Path(options.pins), layout, die, core, tracks)
-    log(f"wrote {options.pins}")
+    for path, changed in ((options.macros, write_macros(Path(options.macros), layout, core)),
+                          (options.pins, write_pins(Path(options.pins), layout, die, core, tracks))):
+        log(f"{'wrote' if changed else 'kept'} {path}")
 
 
 if __name__ == "__main__":

@@ -43,11 +43,17 @@ proc order_chain { flops } {
 
 # Group the scan flops by clock
 set flops_by_clock {}
+set clock_of_net {}
 foreach flop [$block getInsts] {
   if { ![string match SDFH* [[$flop getMaster] getName]] } {
     continue
   }
-  set clock [clock_port [[$flop findITerm CLK] getNet]]
+  set clock_net [[$flop findITerm CLK] getNet]
+  set net_id [$clock_net getId]
+  if { ![dict exists $clock_of_net $net_id] } {
+    dict set clock_of_net $net_id [clock_port $clock_net]
+  }
+  set clock [dict get $clock_of_net $net_id]
   if { $clock == "" } {
     error "scan: no clock port found for [$flop getName]"
   }
