@@ -63,8 +63,15 @@ The only crossings are:
   request),
 * each reset carried into the other domain.
 
-Every crossing has a ``set_max_delay`` of one destination period with the
-clock latencies ignored, so the bound survives in every mode.
+Every crossing has a ``set_max_delay`` of 909 ps from its launching
+registers to the synchronizer's first stage or the FIFO read register, with
+the clock latencies ignored and the hold check dropped, so the bound survives
+in every mode. ``fab_rst_n`` is timed as a register output of the AHB
+system's reset controller, 500 ps into the cycle, because it reaches
+``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_hrdata`` through logic only and
+could not meet the 1.25 ns AHB budget. Registering those outputs' reset term
+would remove that path. ``core_rst_n`` has a 909 ps bound into its
+synchronizer.
 
 Resets
 ~~~~~~
@@ -519,10 +526,12 @@ within 30 ps of their mean arrival.
 Floorplan
 ---------
 
-The die is about 140 um wide and 196 um tall (1.4 to 1), from about
-7,300 um2 of standard cells and 6,660 um2 of macros at 50% utilization. The
-outline is fixed at the first full pass from the measured cell area, and the
-figures are kept in the run records.
+The die is 154 um wide and 216 um tall (1.4 to 1), with a core of 151.8 by
+213.8 um. It follows from about 8,140 um2 of synthesized standard cells, about
+780 um2 more for the scan flops and repair buffers, and 6,661 um2 of macros, at
+50% utilization. The plan's first estimate was 140 by 196 um. The outline is
+fixed at the first full pass from the measured cell area, and the figures are
+kept in the run records.
 
 Each wall holds eight register files in two columns of four (4 x 33.6 =
 134.4 um tall). Their pin edges face a shared logic channel that holds the

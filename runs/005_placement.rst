@@ -97,7 +97,7 @@ Its first attempt could not start, because the project held two lists of open it
 (tb/pending and signoff/pending), which the command refuses.
 
 The continuous-integration target builds the same RTL in its own variant, with one corner and without the timing
-and routability passes of global placement, and took 16 minutes on eight cores. Its constraint check was seen to
+and routability passes of global placement, and took 13 minutes on eight cores. Its constraint check was seen to
 fail on a copy of the functional constraints with one cell pattern misspelt and the egress output delays left
 out::
 

@@ -23,7 +23,7 @@ walls and in the centre, and path assignment in the middle and the south.
 The block is **not signed off**. The RTL, the bench, the protocol models and
 the flow through detailed placement are complete. Clock tree, routing, the
 GDS and the full sign-off run have not been run yet. The figures below come
-from commit `7656c3e` and the runs named in the table. The open items are in
+from commit `bbb6286` and the runs named in the table. The open items are in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
@@ -39,7 +39,9 @@ from commit `7656c3e` and the runs named in the table. The open items are in
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 16 of 20 | `signoff run --only mutants` |
 | Protocol models | run clean | both pass, 6.0 and 3.8 million states | `make model` |
-| SLVT share, idle power, IR drop, RC correlation, stage margins, DRC, LVS | see the specification | not run yet | |
+| SLVT share | at most 32% of instances | 3.5% after placement (2,452 cells) | run 005 |
+| Scan | 16 chains, no clock mixing | 16 chains stitched by location, 378 to 710 flops each; shift simulation not written yet | run 005 |
+| Idle power, IR drop, RC correlation, stage margins, DRC, LVS | see the specification | not run yet | |
 
 ## What is closed and open
 
@@ -48,10 +50,10 @@ the Murphi models of the swap and replay protocol, the full RTL at
 `SLOTS` = 64, the reference model, the self-checking bench with its
 `SLOTS` = 48 run and the four-state reset simulation, the constraints of both
 modes, the technology set-up, synthesis with scan flops, the floorplan, the
-power grid and placement.
+power grid, placement with scan chains stitched by location, and CI.
 
 Open: mutants (24 of 30, six survivors that change no output, see the
-verification document), scan stitching, clock tree synthesis, routing, GDS,
+verification document), the scan shift simulation, clock tree synthesis, routing, GDS,
 the hand-off views, the full sign-off run in both modes, and the project's own
 checks of SLVT share, idle power, RC correlation and stage margins.
 
