@@ -28,7 +28,7 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 ci-early: ci-place
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/aucilla_tst/ci/3_3_place_gp_legal.odb --out build/signoff-early
 
 ci: model-test vectors four-state ci-signoff ci-early
 
