@@ -23,7 +23,7 @@ walls and in the centre, and path assignment in the middle and the south.
 The block is **not signed off**. The RTL, the bench, the protocol models and
 the flow through detailed placement are complete. Clock tree, routing, the
 GDS and the full sign-off run have not been run yet. The figures below come
-from commit `bbb6286` and the runs named in the table. The open items are in
+from commit `b3a6f3e` and the runs named in the table. The open items are in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
