@@ -31,6 +31,10 @@ ifeq ($(wildcard $(PROJECT_ROOT)/rtl/READY),)
 endif
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out sim/%,$(shell cat $(PROJECT_ROOT)/rtl/READY)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Leave scan_en and scan_mode free in the SDC, so that they are buffered and the shift paths repaired
+export FLOW_SCAN_FREE ?= 1
+
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
@@ -55,3 +59,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Scan chains by clock
 export SCAN_CHAINS = core_clk 0 13 fab_clk 14 15
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+
+# Repair after the tree, in the post-tree hook, once the SDC has been read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
+# Routing and streaming
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -15,7 +15,7 @@ CPU_SET := 0-7
 # The ci variant times one corner and places without timing or routability passes, to keep the check short.
 VARIANT ?= base
 ifeq ($(VARIANT),ci)
-  VARIANT_SETTINGS := CORNERS=slow REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+  VARIANT_SETTINGS := CORNERS=slow REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 FLOW_SCAN_FREE=0
 endif
 
 PLATFORM_DIR := $(FLOW_BUILD)/platform/asap7
@@ -34,7 +34,7 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
-	report-place image early clean-flow
+	report-place image early clean-flow cts route finish handoff
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/.generated
@@ -65,6 +65,28 @@ floorplan: synth floorplan-tcl
 
 place: synth floorplan-tcl
 	$(ORFS) place
+
+# Clock tree, routing and the GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
+HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/aucilla_tst.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/aucilla_tst.spef
+	cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/scan_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # Continuous integration, RTL to global placement
 ci-place:

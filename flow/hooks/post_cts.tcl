@@ -1,0 +1,61 @@
+# After clock tree synthesis
+
+# Hang each macro's clock pins on a leaf buffer of their own. It is driven from the net above the leaf buffer of
+# the register beside them, so that the macro and its registers see about the same insertion delay.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_index 0
+dict for {macro pins} $::macro_clock_pins {
+  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$macro_index]
+  set net [odb::dbNet_create $block macro_clk_$macro_index]
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach entry $pins {
+    lassign $entry pin_name register pin_x pin_y
+    [[$block findInst $macro] findITerm $pin_name] connect $net
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+
+  # Find the net above the register's leaf buffer
+  set source [[[$block findInst $register] findITerm CLK] getNet]
+  foreach iterm [$source getITerms] {
+    set input [[$iterm getInst] findITerm A]
+    if { [$iterm isOutputSignal] && $input ne "" && $input ne "NULL" } {
+      set source [$input getNet]
+      break
+    }
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+
+  # Place it at the pins, and let the legalizer move it out of the macro halo
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  incr macro_index
+}
+puts "cts: $macro_index macro clock buffers inserted"
+detailed_placement
+
+# Read the SDC again, so that the port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(MODE_SDC)
+
+# Repair setup and hold at both corners, then legalize
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the tree
+report_clock_skew
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -min
+
+# Keep the endpoint slacks for the stage-margin table
+source [file join [file dirname [info script]] .. reports endpoint_slacks.tcl]
+write_endpoint_slacks 4_cts

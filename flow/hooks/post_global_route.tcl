@@ -1,0 +1,5 @@
+# After global route
+
+# Keep the endpoint slacks for the stage-margin table
+source [file join [file dirname [info script]] .. reports endpoint_slacks.tcl]
+write_endpoint_slacks 5_1_grt
