@@ -245,9 +245,17 @@ module aucilla_tst #(
   // while every port is idle.
   logic [7:0] port_open;
 
+  // Keep the pin terms apart from the register terms, so that synthesis gives the pins a shallow tree. The pins
+  // arrive 410 ps into the cycle and the gate samples them early in the tree.
+  (* keep *) logic ingress_pins_active;
+  (* keep *) logic ingress_wall_held;
+
+  assign ingress_pins_active = ing_sof | (|ing_valid);
+  assign ingress_wall_held   = frame_start | (|port_open) | core_rst;
+
   tst_clock_gate u_gate_ingress_wall (
     .clk         (core_clk),
-    .enable      (ing_sof | frame_start | (|ing_valid) | (|port_open) | core_rst),
+    .enable      (ingress_pins_active | ingress_wall_held),
     .test_enable (scan_mode),
     .gated_clk   (ingress_port_clk)
   );

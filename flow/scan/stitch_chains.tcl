@@ -58,7 +58,7 @@ foreach flop [$block getInsts] {
     error "scan: no clock port found for [$flop getName]"
   }
   lassign [$flop getLocation] x y
-  dict lappend flops_by_clock $clock [list $flop $x $y]
+  dict lappend flops_by_clock $clock [list $flop $x $y $net_id]
 }
 
 set chains [dict create]
@@ -86,7 +86,16 @@ dict for {clock range} $chains {
     set chain [expr { $first + $k }]
     set from [expr { $k * $total / $count }]
     set to [expr { ($k + 1) * $total / $count - 1 }]
-    set members [lmap entry [order_chain [lrange $flops $from $to]] { lindex $entry 0 }]
+
+    # Keep each clock gate's flops together, so that a chain hops between branches of the tree only a few times
+    set by_gate {}
+    foreach entry [lrange $flops $from $to] {
+      dict lappend by_gate [lindex $entry 3] $entry
+    }
+    set members {}
+    foreach gate [lsort -integer [dict keys $by_gate]] {
+      lappend members {*}[lmap entry [order_chain [dict get $by_gate $gate]] { lindex $entry 0 }]
+    }
 
     # End no chain on a synchronizer's first stage
     set tail [expr { [llength $members] - 1 }]

@@ -62,4 +62,16 @@ if { $swapped + $present == 0 } {
   error "scan: no scan flop in the design"
 }
 
+# Take the SLVT clock gates, whose enable setup is 34 ps against 57 ps for RVT at the slow corner. The ingress
+# wall gate samples pins that arrive 410 ps into the cycle, early in the tree.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "scan: $gates clock gates moved to SLVT"
+
 write_db $::env(SYNTH_ODB)
