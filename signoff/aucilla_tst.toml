@@ -58,3 +58,41 @@ name = "*"
 modes = ["scan_shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through the two-flop reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["scan_shift"]
+reason = "in scan mode the reset synchronizer is bypassed so that the tester drives the core reset from the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.sync_q", "u_req_fifo.core_link_rst_q", "u_req_fifo.link_request_q"]
+reason = "reset and link-reset levels, each held for many cycles of the receiving clock, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.write_gray_q", "u_req_fifo.read_gray_q"]
+reason = "Gray-coded request FIFO pointers, one bit changing at a time, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sync.request_q", "u_status_sync.acknowledge_q"]
+reason = "status handshake toggles, each held until the other side answers, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_req_fifo.entry_q"]
+reason = "FIFO words are read only behind the synchronized write pointer and stay still until then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot_q"]
+reason = "the status snapshot is captured only after the synchronized request and stays still until acknowledged"
