@@ -5,7 +5,8 @@ DESIGN := aucilla_tst
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF ?= signoff
 
-.PHONY: all lint bench model model-test vectors slots48 four-state flow place ci ci-signoff ci-early signoff clean
+.PHONY: all lint bench model model-test vectors slots48 four-state flow place ci ci-signoff ci-early signoff signoff-run \
+	own-checks test-own-checks clean
 
 all: place
 
@@ -20,8 +21,12 @@ model:
 # Testbench and model targets
 include tests/tests.mk
 
-# Flow through placement
+# Flow to GDS and hand-off views
 include flow/flow.mk
+
+# Project measurements and the scan shift simulation
+include scripts/metrics.mk
+include tests/scan/scan.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
@@ -31,6 +36,29 @@ ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/aucilla_tst/ci/3_3_place_gp_legal.odb --out build/signoff-early
 
 ci: model-test vectors four-state ci-signoff ci-early
+
+# Whole sign-off from RTL: the flow to GDS, the sign-off command, then the project's own checks
+OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation
+
+signoff: finish
+	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	taskset -c $(CPU_SET) $(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
+# Bad inputs that each own check must reject
+test-own-checks: test-metrics test-scan-shift test-floorplan-check
 
 clean:
 	rm -rf build/*
