@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 # The macros ship one typical view, so the same view serves both corners.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 ifeq ($(wildcard $(PROJECT_ROOT)/rtl/READY),)
@@ -64,7 +65,9 @@ export SCAN_CHAINS = core_clk 0 13 fab_clk 14 15
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
-export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # Repair after the tree, in the post-tree hook, once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -34,7 +34,7 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
-	report-place image early clean-flow cts route finish handoff
+	report-place image early clean-flow cts route finish handoff report-cts
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/.generated
@@ -75,6 +75,13 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# Clock tree: insertion delay, port-register skew at every corner, and clock-pin slew at typical
+report-cts: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/reports/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts_tree_typical \
+		CORNERS=typical TREE_STAGE=4_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/reports/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts_tree CORNERS="slow fast" \
+		TREE_STAGE=4_cts
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
 HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff

@@ -3,10 +3,12 @@
 # Hang each macro's clock pins on a leaf buffer of their own. It is driven from the net above the leaf buffer of
 # the register beside them, so that the macro and its registers see about the same insertion delay.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set macro_index 0
 dict for {macro pins} $::macro_clock_pins {
-  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$macro_index]
+
+  # Take the buffer for one or two clock pins (25 fF each)
+  set buffer_cell [lindex $::env(MACRO_CLOCK_BUFFERS) [expr {min([llength $pins], 2) - 1}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] macro_clkbuf_$macro_index]
   set net [odb::dbNet_create $block macro_clk_$macro_index]
   $net setSigType CLOCK
   set sum_x 0

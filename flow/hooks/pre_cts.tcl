@@ -3,8 +3,29 @@
 # Estimate clock wires on M5, the layer that carries the tree's trunks
 set_wire_rc -clock -layer M5
 
-# Note each macro clock pin and the register beside it on the same net
+# Size every clock gate up, so that it drives the first buffer of its branch with a sharp edge (ICGx1 gave
+# 70 to 136 ps of slew there at the typical corner)
 set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master } {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Put a root buffer at each clock pin, so that the port's weak driver sees one short wire
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name [get_full_name $port]_root -net_name [get_full_name $port]_root
+  }
+}
+
+# Note each macro clock pin and the register beside it on the same net
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
