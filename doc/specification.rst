@@ -523,6 +523,52 @@ clock pins get a leaf buffer of their own beside their port registers, and
 each wall's port registers hang on one gate, so that port registers stay
 within 30 ps of their mean arrival.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder with a few steps of its own
+around it, all in the clock-tree hooks.
+
+* A BUFx16f sits at each clock pin, so that the port's driver (BUFx2 in the
+  port budget) sees one short wire.
+* Every clock gate is an ICGx4 SLVT cell. The SLVT gate asks 34 ps of enable
+  setup against 57 ps for RVT, which matters for the ingress wall gate, whose
+  enable comes from pins 410 ps into the cycle. The x4 drive keeps the edge at
+  the first buffer of each branch within the slew limit.
+* The macro clock pins are taken off their nets before the builder runs. Each
+  macro then gets a leaf buffer of its own (BUFx8 for one clock pin, BUFx12f
+  for two), driven from the net above the leaf buffer of the nearest register
+  on the same gate, so that a macro and its port registers share all but the
+  last stage of the tree.
+* Clock wires are estimated on M5 (19 ohm/um) during the build, where the
+  platform's default assumes 51 ohm/um.
+* Timing is repaired only after the SDC has been read again with the tree
+  built, because the port budgets count from the mean clock arrival of the
+  registers.
+
+``make -f flow/flow.mk report-cts`` prints the insertion delay of each clock at
+every corner, the distance of every port register from its clock's mean
+arrival (window 30 ps) and the worst clock-pin slew (limit 60 ps at typical).
+
+Scan
+----
+
+Every flip-flop but the two stages of the core reset synchronizer is an
+SDFH scan flip-flop. There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``,
+chains 0 to 13 on ``core_clk`` and 14 and 15 on ``fab_clk``, so no chain
+mixes clocks and no lockup latch is needed. Each clock's flip-flops are cut
+into vertical strips, one a chain, and each strip is stitched up its west
+half and down its east half, keeping the flip-flops of one clock gate
+together so that a chain crosses between branches of the tree only a few
+times. No chain ends on the first stage of a synchronizer. SDFH has only an
+inverted output, so a chain of even length passes its pattern unchanged and
+one of odd length inverts it. ``make scan-shift`` traces every chain in the
+final netlist and flushes a pattern through all of them.
+
+In the implementation flow ``scan_en`` is left free of case analysis
+(``FLOW_SCAN_FREE``), so that it gets a buffer tree and the shift paths get
+hold repair. Sign-off holds it, as the mode SDCs say.
+
 Floorplan
 ---------
 

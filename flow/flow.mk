@@ -9,8 +9,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 # Threads, pinned to their own cores
-THREADS := 8
-CPU_SET := 0-7
+THREADS ?= 8
+CPU_SET ?= 0-7
 
 # The ci variant times one corner and places without timing or routability passes, to keep the check short.
 VARIANT ?= base

@@ -9,6 +9,9 @@ if { [file exists $::env(RESULTS_DIR)/$::env(TREE_STAGE).spef] } {
 }
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
+
+# Hold scan shift off as the functional mode does, because the flow's copy of the SDC leaves it free
+set_case_analysis 0 [get_ports scan_en]
 set limit_skew 30.0
 set limit_slew 60.0
 set failed 0
