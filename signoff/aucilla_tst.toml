@@ -96,3 +96,9 @@ reason = "FIFO words are read only behind the synchronized write pointer and sta
 scheme = "qualified"
 from = ["u_status_sync.snapshot_q"]
 reason = "the status snapshot is captured only after the synchronized request and stays still until acknowledged"
+
+# Inputs that the slave reads only in part
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats BUSY as IDLE"
