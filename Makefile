@@ -27,6 +27,7 @@ include flow/flow.mk
 # Project measurements and the scan shift simulation
 include scripts/metrics.mk
 include tests/scan/scan.mk
+include tests/power/power.mk
 
 # Sign-off groups that CI runs
 ci-signoff:
@@ -38,7 +39,7 @@ ci-early: ci-place
 ci: model-test vectors four-state ci-signoff ci-early
 
 # Whole sign-off from RTL: the flow to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation
+OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation idle-power
 
 signoff: finish
 	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
@@ -58,7 +59,7 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Bad inputs that each own check must reject
-test-own-checks: test-metrics test-scan-shift test-floorplan-check
+test-own-checks: test-metrics test-scan-shift test-idle-power test-floorplan-check
 
 clean:
 	rm -rf build/*
