@@ -12,11 +12,12 @@ create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# Test controls. The implementation flow leaves them free (FLOW_SCAN_FREE), so that scan_en gets a buffer tree
-# and the shift paths get hold repair. Sign-off holds them off.
+# Hold scan mode off, because this mode times the functional paths only
+set_case_analysis 0 [get_ports scan_mode]
+
+# Hold scan shift off as well. The implementation flow leaves it free (FLOW_SCAN_FREE), so that scan_en gets a
+# buffer tree and the shift paths get hold repair.
 if { ![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE) } {
-  # Hold scan mode off, because this mode times the functional paths only
-  set_case_analysis 0 [get_ports scan_mode]
   # Hold scan shift off, because this mode times the functional paths only
   set_case_analysis 0 [get_ports scan_en]
 }
