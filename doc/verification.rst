@@ -45,6 +45,59 @@ adds ``+period_ns``, which sets the ``core_clk`` period; ``fab_clk`` always runs
 at 2.5 ns. Run ``reset_both`` with ``+verilator+rand+reset+2`` so that it starts
 from a random state.
 
+Checks of the layout
+--------------------
+
+The sign-off command judges the layout. These own checks cover the targets
+that it does not measure, and ``make signoff`` runs them after it. Each prints
+its figures and fails when its target is missed or when it cannot run, and
+``make test-own-checks`` shows each one failing on a bad input from
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Target
+     - How it is measured
+   * - ``make scan-shift``
+     - every chain flushes
+     - traces each chain of the final netlist from ``scan_out`` back to
+       ``scan_in``, then simulates the netlist with Liberty cell models and
+       compares each ``scan_out`` with its ``scan_in`` delayed by the traced
+       length
+   * - ``make slvt``
+     - SLVT at most 32% of instances
+     - counts the final database's standard cells by threshold, with tap and
+       fill cells left out
+   * - ``make outline``
+     - 1.4 to 1 outline, 50% utilization
+     - compares the placed die and core with the flow's settings and reports
+       the outline that 50% would give
+   * - ``make stage-margins``
+     - at most 1% of endpoints lose more than each stage's margin
+     - compares the setup slack of every endpoint at placement, clock tree and
+       global route (written by the flow) with the slack on the final layout
+       at the slow corner with extracted parasitics, against the margins in
+       ``scripts/stage_margins.tsv``
+   * - ``make rc-correlation``
+     - per-layer R within 10% and C within 5% of extraction
+     - extracts the routed block with OpenRCX and compares nets that lie at
+       least 90% on one layer with the ``set_layer_rc`` values used before
+       routing
+   * - ``make idle-power``
+     - idle standard-cell power at most 15% of full load
+     - simulates the final netlist with every port idle and no provisioning
+       until every clock gate has closed, and reads that activity with the
+       sign-off power check's Liberty and SPEF; full load is that check's
+       standard-cell power
+   * - ``make four-state``
+     - no unknown control output after reset
+     - the Icarus run above
+
+The scan shift simulation has no delays and tests connectivity only. Hold on
+the shift paths is left to the sign-off's ``scan_shift`` mode.
+
 Test plan
 ---------
 

@@ -63,6 +63,24 @@ global placer's estimate of congested routing tiles. No run has reached routing,
      - 0.46%
      -
      - 15,545, 48.0%
+   * - `006 <006_first_clock_tree.rst>`_
+     - RTL
+     - global route, stopped
+     - -65.8
+     - -384
+     - +15 (11,549 buffers)
+     - not finished
+     -
+     - 15,982, 49% before hold repair
+   * - `007 <007_first_full_pass.rst>`_
+     - RTL, shallow ingress gate enable
+     - global route (detailed route running)
+     - 0 (+5.4)
+     - 0
+     - +15 (9,250 buffers)
+     - 0
+     -
+     - 16,002, 49%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
