@@ -60,6 +60,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Scan chains by clock
 export SCAN_CHAINS = core_clk 0 13 fab_clk 14 15
+export SCAN_KEEP_GATES ?= 1
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl

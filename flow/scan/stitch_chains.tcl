@@ -90,7 +90,8 @@ dict for {clock range} $chains {
     # Keep each clock gate's flops together, so that a chain hops between branches of the tree only a few times
     set by_gate {}
     foreach entry [lrange $flops $from $to] {
-      dict lappend by_gate [lindex $entry 3] $entry
+      set gate [expr { $::env(SCAN_KEEP_GATES) ? [lindex $entry 3] : 0 }]
+      dict lappend by_gate $gate $entry
     }
     set members {}
     foreach gate [lsort -integer [dict keys $by_gate]] {
