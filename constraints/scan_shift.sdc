@@ -65,6 +65,10 @@ set_input_delay {*}$fab_edge -min 0 $fab_inputs
 set_output_delay {*}$fab_edge -max 4000 $fab_outputs
 set_output_delay {*}$fab_edge -min 0 $fab_outputs
 
+# Drop the removal check of the core reset at its synchronizer, because the reset is asserted asynchronously and
+# held through the whole shift, so its edges have no timing relation to the shift clock.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_reset_sync.*]
+
 # Fabric to core crossings
 
 # Bound the Gray-coded write pointer into its synchronizer and drop its hold check, because only one bit moves at a time.
@@ -95,8 +99,9 @@ set_false_path -hold -from [get_cells u_status_sync.acknowledge_q*] \
 # Core to fabric crossings
 
 # Bound the core reset, which the scan bypass passes straight through, into the fabric-side synchronizer and drop
-# its hold check, because it is a level.
-set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n] \
+# its hold check, because it is a level. The bound is one tester period, because the tester holds the reset through
+# the whole shift and its input budget alone takes 4 ns.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n] \
   -to [get_cells u_req_fifo.u_core_reset_sync.meta_q*]
 set_false_path -hold -from [get_ports core_rst_n] \
   -to [get_cells u_req_fifo.u_core_reset_sync.meta_q*]

@@ -34,7 +34,7 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
-	report-place image early clean-flow cts route finish handoff report-cts
+	report-place image early clean-flow cts route finish handoff report-cts image-routed
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/.generated
@@ -120,6 +120,10 @@ image: $(RESULTS)/3_place.odb
 		$(RESULTS)/3_place.odb $(RESULTS)/3_place.boxes
 	$(PYTHON_EXE) $(FLOW_DIR)/reports/placed_image.py --boxes $(RESULTS)/3_place.boxes \
 		--out $(PROJECT_ROOT)/runs/images/placed.png
+
+# Routed picture, from the final report's own routing image
+image-routed: $(REPORTS)/final_routing.webp.png
+	convert $< -resize 480x -colors 128 $(PROJECT_ROOT)/runs/images/routed.png
 
 # Early sign-off on the placed database
 early: $(RESULTS)/3_place.odb

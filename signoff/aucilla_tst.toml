@@ -74,13 +74,13 @@ reason = "in scan mode the reset synchronizer is bypassed so that the tester dri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.sync_q", "u_req_fifo.core_link_rst_q", "u_req_fifo.link_request_q"]
+from = ["u_reset_sync.sync_q", "u_req_fifo.core_link_rst", "u_req_fifo.link_request_q"]
 reason = "reset and link-reset levels, each held for many cycles of the receiving clock, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_req_fifo.write_gray_q", "u_req_fifo.read_gray_q"]
-reason = "Gray-coded request FIFO pointers, one bit changing at a time, through two-flop synchronizers"
+from = ["u_req_fifo.write_gray_q", "u_req_fifo.read_gray_q", "u_req_fifo.write_pointer_q[3]", "u_req_fifo.read_pointer_q[3]"]
+reason = "Gray-coded request FIFO pointers, one bit changing at a time, through two-flop synchronizers. Synthesis merges each Gray pointer's top bit with the equal top bit of its binary count."
 
 [[crossing]]
 scheme = "synchroniser"
