@@ -65,8 +65,7 @@ set_input_delay {*}$fab_edge -min 0 $fab_inputs
 set_output_delay {*}$fab_edge -max 4000 $fab_outputs
 set_output_delay {*}$fab_edge -min 0 $fab_outputs
 
-# Drop the removal check of the core reset at its synchronizer, because the reset is asserted asynchronously and
-# held through the whole shift, so its edges have no timing relation to the shift clock.
+# Drop the core reset's removal check at its synchronizer, because the tester holds the reset through the shift.
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_reset_sync.*]
 
 # Fabric to core crossings
@@ -77,10 +76,10 @@ set_max_delay -ignore_clock_latency 909 -from [get_cells {u_req_fifo.write_gray_
 set_false_path -hold -from [get_cells {u_req_fifo.write_gray_q* u_req_fifo.write_pointer_q*}] \
   -to [get_cells u_req_fifo.u_write_pointer_sync.meta_q*]
 
-# Bound the FIFO entries into the request decode and drop their hold check, because an entry is read only
-# behind the synchronized write pointer and stays still until then.
+# Bound the FIFO entries into the request decode, because an entry is read only behind the synchronized pointer.
 set_max_delay -ignore_clock_latency 909 -from [get_cells u_req_fifo.entry_q*] \
   -to [get_cells {u_path_assign.decode_q* u_path_assign.decode_valid_q*}]
+# Drop their hold check, because an entry stays still until the synchronized write pointer reaches it.
 set_false_path -hold -from [get_cells u_req_fifo.entry_q*] \
   -to [get_cells {u_path_assign.decode_q* u_path_assign.decode_valid_q*}]
 
@@ -98,11 +97,10 @@ set_false_path -hold -from [get_cells u_status_sync.acknowledge_q*] \
 
 # Core to fabric crossings
 
-# Bound the core reset, which the scan bypass passes straight through, into the fabric-side synchronizer and drop
-# its hold check, because it is a level. The bound is one tester period, because the tester holds the reset through
-# the whole shift and its input budget alone takes 4 ns.
+# Bound the bypassed core reset into the fabric-side synchronizer by one tester period, because it is held all shift.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n] \
   -to [get_cells u_req_fifo.u_core_reset_sync.meta_q*]
+# Drop its hold check there, because the core reset is a level that the tester holds through the whole shift.
 set_false_path -hold -from [get_ports core_rst_n] \
   -to [get_cells u_req_fifo.u_core_reset_sync.meta_q*]
 

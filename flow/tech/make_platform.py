@@ -19,6 +19,18 @@ SUPPLY_LAYER_RC = {
     "M9": (8.89465e-03, 1.47030e-01),
 }
 
+# Signal-layer wire resistance (kohm/um) and capacitance (fF/um), measured by extracting the routed block of run
+# 007 with the platform's OpenRCX rules. The kit's values, from other designs, were 11 to 34% high in resistance
+# on M2 to M4 and 9 to 24% off in capacitance on M5 and M7.
+SIGNAL_LAYER_RC = {
+    "M2": (3.033e-02, 1.760e-01),
+    "M3": (3.110e-02, 1.600e-01),
+    "M4": (1.802e-02, 1.828e-01),
+    "M5": (1.894e-02, 1.558e-01),
+    "M6": (1.192e-02, 1.713e-01),
+    "M7": (1.260e-02, 1.816e-01),
+}
+
 # Clock wires are estimated on M5, where the tree is routed
 CLOCK_WIRE_LAYER = "M5"
 
@@ -78,6 +90,13 @@ def extend_rc(path):
     if not pattern.search(text):
         sys.exit(f"make_platform: no clock wire RC in {path}")
     text = pattern.sub(f"set_wire_rc -clock -layer {CLOCK_WIRE_LAYER}", text)
+
+    # Take the measured signal-layer values
+    for layer, (resistance, capacitance) in SIGNAL_LAYER_RC.items():
+        pattern = re.compile(rf"^set_layer_rc -layer {layer} .*$", re.M)
+        if not pattern.search(text):
+            sys.exit(f"make_platform: no {layer} layer RC in {path}")
+        text = pattern.sub(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}", text)
 
     lines = ["", "# Supply-only layers, for power analysis"]
     for layer, (resistance, capacitance) in SUPPLY_LAYER_RC.items():

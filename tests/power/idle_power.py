@@ -47,6 +47,8 @@ def full_load(report_path):
     values = {}
     for key in ("power_mw", "macro_power_mw"):
         value = figures.get(key, report.get("figures", {}).get(key))
+        if isinstance(value, dict):
+            value = value.get("value")
         if not isinstance(value, (int, float)):
             raise CheckError(f"{report_path} has no figure {key}")
         values[key] = float(value)
