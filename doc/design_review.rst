@@ -66,7 +66,7 @@ Aucilla-TST verification document.
      - A register file's clock pins on a shared leaf delay their neighbours, and gated branches open skew beyond the 30 ps window at port registers.
      - medium
      - Each macro's clock pins get a leaf buffer of their own. Each wall's port registers hang on one gate, and the walls are matched.
-     - clock-tree stage skew report, sign-off clocks check (not yet run)
+     - ``make -f flow/flow.mk report-cts`` and the sign-off clocks check, run 007: 2 of 1,084 port registers over the window at SS, the worst a chain's first flip-flop at 48.7 ps from the mean (open); none over at TT and FF
    * - R11
      - Gates tied to provisioning freeze state: an output register keeps a valid word, a re-enabled page replays old words, a gate closed in reset leaves outputs unknown.
      - high

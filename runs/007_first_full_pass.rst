@@ -64,6 +64,54 @@ global-route netlist (709 or 710 flip-flops on core_clk, 378 on fab_clk).
      - 9,250
      - not reported
 
-Open from this run: the first flip-flop of each chain should sit near its clock's mean arrival, the macro
+Detailed route took 2 h 18 min at 27.5 GB, most of it in the first three passes, and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 23260.
+   [INFO DRT-0199]   Number of violations = 3447.
+   [INFO DRT-0199]   Number of violations = 2632.
+   [INFO DRT-0199]   Number of violations = 61.
+   ...
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Two thirds of the violations after the third pass were end-of-line keep-outs on M2 (1,233 of 2,632), where
+pin access is dense. The whole flow took 3 h 24 min. The flow's own final report read -10.45 ps of setup at the
+slow corner.
+
+The sign-off command then ran on the routed database and GDS in five groups, each with its own output folder,
+rather than as one run. Its timing, with its own extraction::
+
+   FAIL  slack  fail setup/func/SS: -0.010452 ns ..., g_port[1].u_ingress.read_slot_q[0]$_SDFF_PP0_/QN to
+                g_port[1].u_ingress.lookup_valid_q$_SDFF_PP0_/D; 4 of 23131 endpoints miss
+   FAIL  clocks fail port_skew/func/SS/core_clk: 0.048723 ns (at most 0.04545), g_port[7].u_ingress.valid_array_q[49]...
+   FAIL  electrical fail slew/func/SS: 81 pins over; worst g_port[6].u_egress.u_gate.u_icg/SE 0.8604 ns (at most 0.32)
+                    fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[9], scan_out[10], ...
+   FAIL  ir     fail drop/VSS: 2.0049 % (at most 2), 14 mV at g_port[3].u_ingress.u_ram.u_macro (39.604, 159.264)
+   FAIL  rtl    fail registers: 924 of 10522 registers' next states differ from the RTL: u_path_assign.enable_input_q[1][0], ...
+
+Hold passed in both modes at every corner (+1.9 ps at FF), the clock-pin slew was 54.7 ps at typical, and
+parasitics, corners, sdc, constrained, placement, macros, grid, routing, power, drc (on 71 of the 352 windows that the command samples from), lvs, size, structure, equiv and
+gatesim (24 of 24 runs) passed. The first timing group also failed the shift mode on the core reset and three
+exceptions without a one-line reason, and the first crossings run failed on three names. Those were constraint
+and configuration faults, mended in commit ``ab14e81`` and the one after it, and the reruns of slack, crossings
+and exceptions passed them.
+
+The rtl failure is one of names. The registers of unpacked arrays (``logic [127:0] enable_input_q [8]`` and
+the like) come out of synthesis with other indexes than the check gives them when it reads the RTL (the final
+netlist holds ``enable_input_q[0][128]``), so their next states are compared against the wrong bits. The
+synthesized and final netlists are proved equal, and the bench passes on both.
+
+The project's own checks on the same database: the scan shift simulation flushes all sixteen chains of the
+final netlist, SLVT is 4.61% of standard cells, stage margins pass at global route and fail at placement and
+at the tree (runs/stage_margins.rst), and RC correlation fails on M2 to M4 resistance and on M5 and M7
+capacitance (runs/rc_correlation.rst). Idle power fails: with every port idle and no provisioning, once every
+gate has closed, the standard cells take 4.82 mW against 22.24 mW at full load (21.7%, limit 15%). The largest
+idle cells are the buffers of the ungated core_clk branch, which carries the builder's delay buffers, and the
+clock buffers of the connection-memory macros, which are not gated.
+
+Open from this run: the 10.5 ps at SS, to be taken by a repair step on the routed database; a buffer tree for
+scan_mode and buffers on the scan ports after stitching; the VSS drop, 0.005 points over; idle power, which
+needs the ungated branch made small; register names that
+the RTL comparison can follow; the first flip-flop of each chain should sit near its clock's mean arrival, the macro
 buffers should not share one net, and the scan links should be kept short again while still crossing between
 gates only a few times.

@@ -74,17 +74,27 @@ global placer's estimate of congested routing tiles. No run has reached routing,
      - 15,982, 49% before hold repair
    * - `007 <007_first_full_pass.rst>`_
      - RTL, shallow ingress gate enable
-     - global route (detailed route running)
-     - 0 (+5.4)
+     - GDS, sign-off in groups
+     - -10.5
+     - -20.4
+     - +1.9
      - 0
-     - +15 (9,250 buffers)
-     - 0
+     - 0 router violations
+     - 9,801 cells and 6,661 macros
+   * - `008 <008_stitch_by_location.rst>`_
+     - as 007
+     - clock tree, stopped
+     - -5.6 after repair
+     - -1,423
+     - not finished
      -
-     - 16,002, 49%
+     -
+     -
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-The layout picture of the latest run is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 007, reduced by
+``make -f flow/flow.mk image-routed``. The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.
