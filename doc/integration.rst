@@ -70,3 +70,18 @@ Test
 In scan mode (``scan_mode`` high) every clock gate is open and the core reset
 follows ``core_rst_n`` directly. The sixteen chains are stitched in the layout
 and never mix the two clocks.
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fab_clk``.
+Each chain is 709 or 710 flip-flops long on ``core_clk`` and 378 on
+``fab_clk``, and every stage inverts, so a chain of odd length returns its
+pattern inverted.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block into ``build/handoff``:
+the GDS, an abstract LEF, a Liberty timing model for the slow and for the fast
+corner (each written in a session that loads only its own corner), the
+netlist, the SPEF from the flow's extraction and the two mode SDCs. The
+timing models keep the port drivers that the SDC sets, so a top level that
+gives its own drivers counts them twice. Note that the views of the present
+database still carry the open items of ``signoff/pending``.

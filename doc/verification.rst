@@ -95,7 +95,9 @@ its figures and fails when its target is missed or when it cannot run, and
      - no unknown control output after reset
      - the Icarus run above
 
-The scan shift simulation has no delays and tests connectivity only. Hold on
+The SDC sets no slew limit on clock paths, so the clock-pin slew is judged by
+the sign-off's own clocks check (60 ps at typical) and no own check is needed
+for it. The scan shift simulation has no delays and tests connectivity only. Hold on
 the shift paths is left to the sign-off's ``scan_shift`` mode.
 
 Test plan
