@@ -24,7 +24,7 @@ The block is **not signed off**. Run 007 took the RTL through the whole flow
 to a routed database and GDS, with detailed route clean (0 violations after
 seven iterations). The sign-off command was then run on it in groups
 (`signoff run --only`) rather than as one complete run, and the project's
-own checks were run on it. The figures below come from commit `COMMIT` and
+own checks were run on it. The figures below come from commit `4d1eb08` and
 the runs named in the table; the flow inputs of run 007 are those of commit
 `de4c3f2`. Every failing item is in `signoff/pending`.
 
@@ -69,19 +69,19 @@ margins, RC correlation, idle power), each seen to fail on a bad input.
 
 Open: one complete `make signoff` run from a clean checkout; the items in
 `signoff/pending` (setup at SS by 10.5 ps, the unbuffered scan_mode net and
-scan ports, the port skew of two port registers at SS, VSS drop by 0.005 points, the
-RTL comparison's register names, idle power at 21.7%, stage margins, RC
-correlation, mutants,
-and the run record that a complete run checks). RTL freeze is
-not declared yet, because the complete sign-off run that it waits for has
-not been made.
+scan ports, the port skew of two port registers at SS, VSS drop by 0.005
+points, the RTL comparison's register names, idle power at 21.7%, stage
+margins, RC correlation, mutants, and the run record that a complete run
+checks). RTL freeze is not declared yet, because the complete sign-off run
+that it waits for has not been made.
 
 ## Tools
 
 The build uses the machine's installed tools: the sign-off command `signoff`
 (the project's sign-off; only its SIGNOFF PASS counts), OpenROAD-flow-scripts
 with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and rumur for the protocol models. `.ci/run`
+KLayout, ImageMagick for the routed picture, Python 3 with pytest, and rumur
+for the protocol models. `.ci/run`
 installs the Debian packages it needs.
 
 ## Building
@@ -98,7 +98,9 @@ installs the Debian packages it needs.
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff` |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the
+The flow from RTL to GDS took 3 h 24 min on eight cores in run 007, 2 h 18 min
+of it in detailed route, with 27.5 GB at its peak. `build/` may be a link to a
+cache folder. Every result is rebuilt from the
 committed files.
 
 ## Documents
