@@ -46,8 +46,11 @@ signoff: finish
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# Renew runs/signoff.csv with SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	taskset -c $(CPU_SET) $(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	taskset -c $(CPU_SET) $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks:
 	@failed=""; \

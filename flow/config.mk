@@ -56,6 +56,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Scan chains by clock
@@ -73,7 +74,8 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 # Repair after the tree, in the post-tree hook, once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-export SETUP_SLACK_MARGIN = 5
+# Run 007 lost 16 ps of setup on its worst path from global route to sign-off, so repair aims 20 ps above zero.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Routing and streaming
