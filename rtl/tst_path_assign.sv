@@ -118,8 +118,8 @@ module tst_path_assign #(
   logic [127:0] output_busy_q [8];
   logic [63:0]  output_slot_q [8];
   logic [127:0] dirty_q;
-  logic [127:0] enable_input_q [8];
-  logic [127:0] enable_output_q [8];
+  logic [7:0][127:0] enable_input_q;
+  logic [7:0][127:0] enable_output_q;
   logic [7:0]   input_enable_q;
   logic [7:0]   output_enable_q;
 
@@ -132,7 +132,7 @@ module tst_path_assign #(
   logic [31:0]  reject_request_q;
   logic [2:0]   reject_reason_q;
   logic         reject_held_q;
-  logic [7:0]   parity_count_q [8];
+  logic [7:0][7:0] parity_count_q;
 
   // Take request halves from the head entry
   logic [31:0]  head_request;

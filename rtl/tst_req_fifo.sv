@@ -22,7 +22,7 @@ module tst_req_fifo (
   logic        link_request_q;
   logic [3:0]  write_pointer_q;
   logic [3:0]  write_gray_q;
-  logic [63:0] entry_q [8];
+  logic [7:0][63:0] entry_q;
   logic        core_reset_seen;
   logic        core_link_seen;
   logic [3:0]  read_gray_seen;
