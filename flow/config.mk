@@ -80,4 +80,5 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing and streaming
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export GDS_ALLOW_EMPTY = fake.*
