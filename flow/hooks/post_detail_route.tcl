@@ -11,5 +11,4 @@ read_spef $::env(RESULTS_DIR)/5_2_route.spef
 # legalization. repair_timing's own swap move is not used, because it calls the global router, which holds
 # no routes after detailed routing and stops with a segmentation fault.
 source [file join [file dirname [info script]] .. eco vt_swap.tcl]
-swap_failing_paths 5.0
-puts "eco: hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps after the swap"
+swap_failing_paths 5.0 10.0
