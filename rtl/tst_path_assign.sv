@@ -451,15 +451,21 @@ module tst_path_assign #(
   end
 
   // Read the active enables
+  logic [7:0] input_enable_next;
+  logic [7:0] output_enable_next;
+
+  for (genvar p = 0; p < 8; p++) begin : g_enable_read
+    assign input_enable_next[p] = enable_input_q[p][slot_t];
+    assign output_enable_next[p] = enable_output_q[p][slot_t];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       input_enable_q <= '0;
       output_enable_q <= '0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        input_enable_q[p] <= enable_input_q[p][slot_t];
-        output_enable_q[p] <= enable_output_q[p][slot_t];
-      end
+      input_enable_q <= input_enable_next;
+      output_enable_q <= output_enable_next;
     end
   end
 
