@@ -1004,6 +1004,28 @@ def run_reset_core(slots):
     script.wait_frames(2)
     script.traffic(TRAFFIC_FULL)
     script.wait_frames(3)
+
+    # Swap out the branches while every port still carries traffic
+    script.write(request_clear(), request_swap(), note='branches swapped out')
+    script.wait_armed()
+    script.swap_next()
+    script.wait_done()
+
+    # Ports 4 to 7 go idle across an early ing_sof, so that their idle count
+    # does not line up with the pages and only the core reset is sure to clear
+    # their valid arrays.
+    script.traffic(TRAFFIC_FULL, ports=0x0F)
+    script.emit('PHASE', c=script.frame - 40, note='ing_sof 40 cycles early')
+    script.wait_frames(5)
+    script.reset_core(16)
+    script.wait_done('counts after the reset of idle ports')
+
+    # Read every slot of the idle ports, which must carry invalid words
+    fourth = full_mapping(rng, slots)
+    script.write_requests(adds(fourth), note='every input slot used')
+    script.wait_done()
+    script.swap()
+    script.wait_frames(2)
     script.end()
     return script
 
@@ -1084,7 +1106,7 @@ def run_reset_cross(slots):
 
 
 def run_frame(slots):
-    script = Script('frame', slots, watchdog_us=16)
+    script = Script('frame', slots, watchdog_us=24)
     rng = random.Random(20)
     script.traffic(TRAFFIC_RANDOM, percent=90)
     mapping = random_mapping(rng, slots, 5 * slots)
@@ -1106,6 +1128,18 @@ def run_frame(slots):
     script.wait_done()
     script.swap()
     script.wait_frames(2)
+
+    # Let ports 4 to 7 go idle across a late ing_sof, then read every slot of them
+    script.traffic(TRAFFIC_FULL)
+    script.wait_frames(3)
+    script.traffic(TRAFFIC_FULL, ports=0x0F)
+    script.emit('PHASE', c=script.frame + 50, note='ing_sof 50 cycles late, ports 4 to 7 idle')
+    script.wait_frames(5)
+    third = full_mapping(rng, slots)
+    script.write_requests([request_clear()] + adds(third), note='every input slot used, idle ports invalid')
+    script.wait_done()
+    script.swap()
+    script.wait_frames(3)
     script.end()
     return script
 
