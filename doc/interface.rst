@@ -393,9 +393,10 @@ Clock gating and idle behaviour
 
 The block gates its own clocks. The gates are not visible at the ports with
 one exception: all outputs hold their reset or idle values (low) while the
-groups behind them are stopped. A port that goes idle (``ing_valid`` low) is
-written with invalid words for two whole frames, one into each ingress page,
-before its clock stops, so that it is never replayed as valid data. Every
+groups behind them are stopped. A port that goes idle (``ing_valid`` low)
+keeps its clock until every slot of both ingress pages has been written with
+an invalid word, so that it is never replayed as valid data, also across a
+phase change of ``ing_sof``. Every
 gate is open in reset and while ``scan_mode`` is high.
 
 Special cases

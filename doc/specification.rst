@@ -500,7 +500,7 @@ idle slice stops almost all of its clock power.
    * - Ingress port registers (all ports, one gate for the wall)
      - while any ``ing_valid`` pin is high or any port's ingress group is open
    * - Ingress port p (macro write clock, valid array)
-     - from a valid word in the input register until two whole frames of invalid words have been written, one into each page
+     - from a valid word in the input register until no slot of either page holds a valid word
    * - Read side, crossbar, egress ports and egress port registers
      - while a swap is armed or replaying, or the active configuration holds a branch, and for four frames after, so that the last words are written, read and sent and a frame of invalid words follows
    * - Busy, output-slot and dirty maps
@@ -518,7 +518,9 @@ The read-side, crossbar and egress drain lasts four ``frame_next`` pulses
 two edges that send ``egr_sof`` in every frame, so ``egr_sof`` never stops.
 The register-file wrapper has one clock, so an ingress macro's read clock is
 on its port's gate too. That is harmless, because a closed port holds only
-invalid words. Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
+invalid words. A count of invalid writes would not serve as the closing rule,
+because a phase change of ``ing_sof`` leaves some slots of a page unwritten
+for a frame. Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
 clock pins get a leaf buffer of their own beside their port registers, and
 each wall's port registers hang on one gate, so that port registers stay
 within 30 ps of their mean arrival.

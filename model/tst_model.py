@@ -1011,9 +1011,7 @@ def run_reset_core(slots):
     script.swap_next()
     script.wait_done()
 
-    # Ports 4 to 7 go idle across an early ing_sof, so that their idle count
-    # does not line up with the pages and only the core reset is sure to clear
-    # their valid arrays.
+    # Let ports 4 to 7 go idle across an early ing_sof, then reset the core once their gates have closed
     script.traffic(TRAFFIC_FULL, ports=0x0F)
     script.emit('PHASE', c=script.frame - 40, note='ing_sof 40 cycles early')
     script.wait_frames(5)

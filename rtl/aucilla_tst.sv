@@ -288,9 +288,7 @@ module aucilla_tst #(
   logic [7:0]       switch_valid;
 
   for (genvar p = 0; p < 8; p++) begin : g_port
-    tst_ingress_port #(
-      .SLOTS (SLOTS)
-    ) u_ingress (
+    tst_ingress_port u_ingress (
       .clk          (core_clk),
       .port_clk     (ingress_port_clk),
       .read_clk     (read_clk),

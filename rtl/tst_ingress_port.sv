@@ -1,8 +1,6 @@
 // Ingress time-stage port
 
-module tst_ingress_port #(
-  parameter int SLOTS = 64
-) (
+module tst_ingress_port (
   input  logic        clk,
   input  logic        port_clk,
   input  logic        read_clk,
@@ -23,15 +21,12 @@ module tst_ingress_port #(
   output logic        read_valid
 );
 
-  localparam int N = 2 * SLOTS;
-  localparam logic [7:0] IDLE_DONE = 8'(N);
-
   logic [63:0]  data_q;
   logic         valid_q;
   logic         parity_q;
   logic         parity_error_q;
-  logic [7:0]   idle_q;
   logic [127:0] valid_array_q;
+  logic         any_valid_q;
   logic         read_enable_q;
   logic [5:0]   read_slot_q;
   logic         lookup_valid_q;
@@ -64,21 +59,18 @@ module tst_ingress_port #(
     end
   end
 
-  // Count invalid words written since the last valid one. The port's gate
-  // stays open until both pages hold a whole frame of them.
-  always_ff @(posedge port_clk) begin
+  // Keep the port's gate open while a valid word arrives or either page still
+  // holds one. A count of invalid writes does not serve, because a phase
+  // change of ing_sof leaves some slots of a page unwritten.
+  always_ff @(posedge port_gated_clk) begin
     if (rst) begin
-      idle_q <= IDLE_DONE;
-    end else if (write) begin
-      if (valid_q) begin
-        idle_q <= 8'd0;
-      end else if (idle_q != IDLE_DONE) begin
-        idle_q <= idle_q + 8'd1;
-      end
+      any_valid_q <= 1'b0;
+    end else begin
+      any_valid_q <= |valid_array_q;
     end
   end
 
-  assign open = valid_q | (idle_q != IDLE_DONE);
+  assign open = valid_q | any_valid_q;
 
   tst_clock_gate u_gate (
     .clk         (clk),
