@@ -663,3 +663,31 @@ The plan's estimate is kept below for reference.
    * - Total
      - 11,000
      - 34,000 logic, about 48,000 with buffers, scan and clock tree
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e7a1104``. From then on a change under ``rtl/``
+needs a reason from a report, a review finding or a failing test, and the
+commit message names it. The last changes came from the first full pass and
+its tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Enable, parity-count and request-FIFO register arrays packed
+     - the sign-off's RTL comparison (run 007) matched 924 registers to the
+       wrong bits, because the flow's synthesis names the bits of unpacked
+       arrays differently
+   * - Active enables read through a generate loop
+     - the four-state simulation stopped at elaboration, because Icarus
+       rejects a packed array indexed by two loop variables
+   * - Ingress port gate closed by its valid array, not by a count of invalid
+       writes
+     - the ``frame`` bench run, with ports that go idle across a late
+       ``ing_sof``, received a stale word marked valid
+
+Run 009 was built from commit ``28d1221``, which has the first two changes
+and not the third.

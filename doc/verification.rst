@@ -156,8 +156,11 @@ Test plan
        cycle after it, counts zero, ``ing_swap`` ignored afterwards, REMOVE of a
        branch that was active before the reset. Four ports stay idle from the
        reset on and must send invalid words, and the configuration is built
-       again without a CLEAR, so stale maps or valid bits would show.
-     - R3, R7
+       again without a CLEAR, so stale maps or valid bits would show. Ports 4
+       to 7 then go idle across an early ``ing_sof`` while nothing is active,
+       the core is reset once their gates have closed, and a full
+       configuration must show every slot of those ports invalid.
+     - R3, R7, R11
    * - ``reset_fab``
      - Fabric reset at its minimum length in mid-traffic (traffic goes on) and
        in mid-provisioning (unread requests are written again), a write in the
@@ -285,7 +288,7 @@ RTL. The last run (default seed) gave these counts.
      - Needed
      - Proved equivalent and replaced
    * - All modules
-     - 24 of 30
+     - 26 of 30
      - 26
      - 2
    * - Control logic
@@ -313,28 +316,17 @@ no test can catch them. Each is named as in ``mutants.csv``.
      - bit 4 of the constant in the crossbar-select lane of a placed branch
      - A select lane carries a three-bit input port. Bits 3 to 7 are never
        read.
-   * - ``rtl/tst_path_assign.sv:447``
-     - the load of ``enable_input_q`` (port 5) stuck at 1, so it also loads
-       in reset
-     - In reset the map is loaded from the input busy map, which the same
-       reset clears at its first edge. The map is zero from the second edge,
-       and a core reset lasts at least 16 cycles.
-   * - ``rtl/tst_path_assign.sv``, ``enable_output_q``
-     - bit 0 of the address constant of a write inverted, so the reset of
-       output port 7's enable map clears port 6's instead
-     - Port 7 keeps its map across a core reset until the next swap reloads
-       it. Until then every input enable is zero, so port 7 writes only
-       invalid words into egress pages that hold only invalid words.
-   * - ``rtl/tst_ingress_port.sv:112`` and ``:111``
-     - ingress read enable of port 6, and of port 1, stuck at 1
+   * - ``rtl/tst_ingress_port.sv:104`` and ``:103``
+     - ingress read enable of port 6 taken in reset, and that of port 1 stuck
+       at 1
      - An output port is enabled in an internal slot only together with the
        input port of its branch. The crossbar never passes on a word from a
        read that the enable maps did not ask for.
-   * - ``rtl/tst_ingress_port.sv:73``
-     - ``idle_q[7]`` of port 0 cleared in the cycles without a write
-     - This only turns the finished count (``N``) back to zero, so the port's
-       gate opens again and writes more invalid words into pages that hold
-       only invalid words. The idle window never gets shorter.
+   * - ``rtl/tst_ingress_port.sv:77``
+     - the reset term of port 7's gate enable stuck at 0
+     - The gate is closed only while neither page holds a valid word, so a
+       reset that finds it closed has nothing to clear behind it. The
+       ``reset_core`` run checks exactly that case.
    * - ``rtl/tst_path_assign.sv:318``
      - ``standby_write_q`` set in reset
      - The write in reset lands in internal slot 0 of a page whose
@@ -349,9 +341,8 @@ no test can catch them. Each is named as in ``mutants.csv``.
      - The replay copies extra words from the new active page into the other
        page, which already holds the same configuration.
 
-The all-modules draw stays two short of its bar. These survivors need a proof
-of no effect rather than a better test, and the check stops each proof after
-about a minute.
+Both draws meet their bars. These survivors would need a proof of no effect
+rather than a better test, and the check stops each proof after about a minute.
 
 What is not covered
 -------------------
