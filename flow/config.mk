@@ -57,6 +57,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/pre_resize.tcl
+# Run 009's routed wires left one net 12% over the 320 ps slew limit that estimates had met, so repair overfixes by 20%.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Scan chains by clock
