@@ -4,13 +4,14 @@ proc worst_slack_ps { min_max } {
   return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
 }
 
-# Swap the combinational cells of each path below the setup margin to their SLVT twins, round by round.
+# Swap the combinational cells of each path below the setup margin to their SLVT twins, round by round, and
+# return the new master of each swapped cell.
 # A cell whose pins keep less than the hold margin stays as it is, because a faster cell shortens the hold
 # paths through it too.
 proc swap_failing_paths { setup_margin_ps hold_margin_ps } {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set total 0
+  set swaps [dict create]
   puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps before the swap"
 
   for {set round 1} {$round <= 10} {incr round} {
@@ -60,14 +61,15 @@ proc swap_failing_paths { setup_margin_ps hold_margin_ps } {
         continue
       }
       $inst swapMaster $twin
+      dict set swaps [$inst getName] $twin_name
       incr swapped
     }
-    incr total $swapped
     puts "eco: round $round swapped $swapped cells, setup [format %.1f [worst_slack_ps max]] ps"
     if { $swapped == 0 } {
       break
     }
   }
-  puts "eco: $total cells swapped to SLVT"
+  puts "eco: [dict size $swaps] cells swapped to SLVT"
   puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps after the swap"
+  return $swaps
 }

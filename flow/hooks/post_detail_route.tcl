@@ -1,14 +1,22 @@
 # After detailed route
 
-# Extract the routed block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
+# Plan the SLVT swap in a session of its own
+# Extraction reorders the routed wires, and a database written after it loses the router's patches and
+# end-of-line extensions (run 009 failed DRC for that reason). Only the list of swaps comes back here.
+set ::env(SWAP_PLAN_DB) $::env(RESULTS_DIR)/5_2_route_unswapped.odb
+set ::env(SWAP_PLAN) $::env(RESULTS_DIR)/5_2_route_swaps.tcl
+file delete -force $::env(SWAP_PLAN)
+write_db $::env(SWAP_PLAN_DB)
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] .. eco plan_vt_swap.tcl] >@ stdout 2>@ stderr
 
-# Swap the logic on failing setup paths to SLVT
-# Every flavor of an ASAP7 cell has the same layout, so a swap leaves the routed wires valid and needs no
-# legalization. repair_timing's own swap move is not used, because it calls the global router, which holds
-# no routes after detailed routing and stops with a segmentation fault.
-source [file join [file dirname [info script]] .. eco vt_swap.tcl]
-swap_failing_paths 5.0 10.0
+# Swap the planned cells
+# Every flavor of an ASAP7 cell has the same layout, so a swap leaves the routed wires valid.
+set ::swapped_cells 0
+proc swap_cell { name master } {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr ::swapped_cells
+}
+source $::env(SWAP_PLAN)
+puts "eco: $::swapped_cells planned swaps applied"
+file delete $::env(SWAP_PLAN_DB)
