@@ -66,12 +66,12 @@ Aucilla-TST verification document.
      - A register file's clock pins on a shared leaf delay their neighbours, and gated branches open skew beyond the 30 ps window at port registers.
      - medium
      - Each macro's clock pins get a leaf buffer of their own. Each wall's port registers hang on one gate, and the walls are matched.
-     - ``make -f flow/flow.mk report-cts`` and the sign-off clocks check, run 007: 2 of 1,084 port registers over the window at SS, the worst a chain's first flip-flop at 48.7 ps from the mean (open); none over at TT and FF
+     - ``make -f flow/flow.mk report-cts`` and the sign-off clocks check: run 007 had 2 of 1,084 port registers over the window at SS (48.7 ps), run 009 none (37.2 ps at SS, 26.4 at TT, 20.1 at FF)
    * - R11
      - Gates tied to provisioning freeze state: an output register keeps a valid word, a re-enabled page replays old words, a gate closed in reset leaves outputs unknown.
      - high
-     - Ingress groups are gated by port activity. Read side, crossbar and egress open when a swap is armed and close after a drain of four frames. Every gate is open in reset and scan mode.
-     - ``test=idle`` (idle, active, idle), four-state reset simulation
+     - Ingress groups are gated by port activity, and an ingress port closes only once neither page holds a valid word. Read side, crossbar and egress open when a swap is armed and close after a drain of four frames. Every gate is open in reset and scan mode.
+     - ``test=idle`` (idle, active, idle), ``test=frame`` (ports idle across a late ``ing_sof``, which found the ingress gate closing with valid words left until commit ``e7a1104``), ``test=reset_core`` (core reset of ports whose gates have closed), four-state reset simulation
    * - R12
      - The datapath carries at most 281.6 Gb/s at 909 ps, so a figure compared with 282 fails at full load.
      - medium

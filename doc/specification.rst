@@ -579,10 +579,11 @@ The die is 154 um wide and 216 um tall (1.4 to 1), with a core of 151.8 by
 780 um2 more for the scan flops and repair buffers, and 6,661 um2 of macros, at
 50% utilization. The plan's first estimate was 140 by 196 um. The outline is
 fixed at the first full pass from the measured cell area, and the figures are
-kept in the run records. After routing in run 007 the standard cells take
-9,801 um2 and the macros 6,661 um2, 50.7% of the core. At 50% and 1.4 to 1
-that area gives a core of 153.4 by 214.7 um and a die of about 155.5 by
-216.9 um, within 1.5% of the present outline, which stays.
+kept in the run records. After routing in run 009, the first complete
+sign-off, the standard cells take 9,741 um2 and the macros 6,661 um2, 51.2% of
+the core. At 50% and 1.4 to 1 that area gives a core of 153.1 by 214.3 um and,
+with the 1.08 um ring on each side, a die of about 155.2 by 216.5 um, 1% more
+area than the present outline, which stays (run 007 gave 153.4 by 214.7 um).
 
 Each wall holds eight register files in two columns of four (4 x 33.6 =
 134.4 um tall). Their pin edges face a shared logic channel that holds the

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the block, at the slow corner for setup and the fast corner for hold, with
 5% OCV and the specification's clock uncertainty. Slack before clock tree synthesis uses ideal clocks, and the
 register-file and single-port macro timing is typical only, so every slack here is an estimate. Overflow is the
-global placer's estimate of congested routing tiles. No run has reached routing, so no DRC count exists yet.
+global placer's estimate of congested routing tiles up to run 006, and global route's overflow from run 007 on.
+DRC is the router's count at its end and, where a sign-off ran, the sign-off's count.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +92,20 @@ global placer's estimate of congested routing tiles. No run has reached routing,
      -
      -
 
+   * - `009 <009_complete_signoff.rst>`_
+     - RTL of commit ``28d1221``, packed arrays
+     - GDS, complete sign-off (FAIL)
+     - +1.4 (after the swap)
+     - 0
+     - +3.7 at SS, +4.8 at FF
+     - 0
+     - 0 router violations, then 19,096 layout errors on the written database
+     - 9,741 cells and 6,661 macros, 51.2%
+
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 007, reduced by
-``make -f flow/flow.mk image-routed``. The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 009, reduced by
+``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.
