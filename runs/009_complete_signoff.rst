@@ -128,8 +128,8 @@ extensions that the router had added for minimum area and via enclosure. Run 007
 database was written.
 
 The swap is now planned in a child openroad on a copy of the database, and the routing session applies only the
-list of swaps. On run 007's routed block the new hook swapped 28 cells (setup -10.5 to +2.5 ps, hold unchanged
-at +0.3 ps) and the DEF written afterwards keeps all its patches.
+list of swaps. Run 010 tried it on run 007's routed block: 28 cells swapped, and routing, drc and lvs pass on the
+result.
 
 Own checks
 ----------
