@@ -122,12 +122,12 @@ routing, drc and lvs failed on a database that the router had left clean::
 
 The final DEF holds no patch (``RECT`` in a route) at all, against 119,957 in run 007, and has zero-extension
 stubs such as ``( 80940 2583 ) ( 80937 * 0 )`` where the GDS misses a wire. The post-route hook had run the
-extraction inside the routing session, and the routing stage wrote its database after it. The extraction
+extraction inside the routing process, and the routing stage wrote its database after it. The extraction
 reorders the routed wires, and the database written afterwards kept neither the patches nor the end-of-line
 extensions that the router had added for minimum area and via enclosure. Run 007 extracted only after its final
 database was written.
 
-The swap is now planned in a child openroad on a copy of the database, and the routing session applies only the
+The swap is now planned in a child openroad on a copy of the database, and the routing process applies only the
 list of swaps. Run 010 tried it on run 007's routed block: 28 cells swapped, and routing, drc and lvs pass on the
 result.
 
@@ -169,5 +169,5 @@ Not run or not checked
 ----------------------
 
 The lock comparison was N/A in the clone (see above). The last RTL change (the ingress gate rule, commit
-``e7a1104``), the crossing entry, the slew margin and the swap in a separate session came after this run and
+``e7a1104``), the crossing entry, the slew margin and the swap in a separate openroad process came after this run and
 have not been through the flow.

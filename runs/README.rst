@@ -101,7 +101,7 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, then 19,096 layout errors on the written database
      - 9,741 cells and 6,661 macros, 51.2%
-   * - `010 <010_swap_in_own_session.rst>`_
+   * - `010 <010_swap_in_own_process.rst>`_
      - as 007, routed database of run 007
      - swap, fill and GDS, sign-off in groups
      - +2.5 (after the swap)

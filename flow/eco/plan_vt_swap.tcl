@@ -10,7 +10,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route.spef
 read_spef $::env(RESULTS_DIR)/5_2_route.spef
 
-# Swap here and write the list for the routing session
+# Swap here and write the list for the routing process
 source [file join [file dirname [info script]] vt_swap.tcl]
 set swaps [swap_failing_paths 5.0 10.0]
 set plan [open $::env(SWAP_PLAN) w]

@@ -1,6 +1,6 @@
 # After detailed route
 
-# Plan the SLVT swap in a session of its own
+# Plan the SLVT swap in an openroad process of its own
 # Extraction reorders the routed wires, and a database written after it loses the router's patches and
 # end-of-line extensions (run 009 failed DRC for that reason). Only the list of swaps comes back here.
 set ::env(SWAP_PLAN_DB) $::env(RESULTS_DIR)/5_2_route_unswapped.odb

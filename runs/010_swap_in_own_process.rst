@@ -1,10 +1,10 @@
-Run 010: SLVT swap planned in its own session, on run 007's routed block
-=======================================================================
+Run 010: SLVT swap planned in a process of its own, on run 007's routed block
+=============================================================================
 
-Run 009 lost its clean routing because the post-route extraction ran in the session that wrote the routed
+Run 009 lost its clean routing because the post-route extraction ran in the openroad process that wrote the routed
 database. Run 010 checks the fix on run 007's routed block (``5_2_route.odb`` of commit ``de4c3f2``'s flow), in
-a variant of its own: the new ``hooks/post_detail_route.tcl`` wrote a copy, the child session extracted it and
-planned the swap, and the routing session applied the list. Fill, the final report and the GDS then ran as in
+a variant of its own: the new ``hooks/post_detail_route.tcl`` wrote a copy, the child process extracted it and
+planned the swap, and the routing process applied the list. Fill, the final report and the GDS then ran as in
 the flow (``do-5_3_fillcell do-5_route do-finish do-gds``) on three cores.
 
 ::
@@ -19,8 +19,8 @@ The DEF written after the swap keeps its 119,954 patches, and the sign-off's lay
    :header-rows: 1
 
    * - Check
-     - Run 009 (extraction in the routing session)
-     - Run 010 (extraction in a child session)
+     - Run 009 (extraction in the routing process)
+     - Run 010 (extraction in a child process)
    * - routing
      - 28,827 rule errors
      - pass

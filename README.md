@@ -26,7 +26,7 @@ from a clean checkout (commit `28d1221`): RTL to GDS on twelve cores in
 corners, and every own check. Its verdict was SIGNOFF FAIL. Timing, clocks,
 scan, equivalence and the RTL comparison now pass, but the routed database had
 lost the router's patches, because the post-route extraction ran inside the
-routing session, so routing, drc and lvs failed on it. The fix, and the last
+routing process, so routing, drc and lvs failed on it. The fix, and the last
 RTL change (the ingress gate rule), came after run 009 and have not been
 through the flow. The figures below come from run 009 unless the table says
 otherwise. The RTL is frozen at commit `e7a1104` (see the specification,
