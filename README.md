@@ -26,9 +26,12 @@ from a clean checkout (commit `28d1221`): RTL to GDS on twelve cores in
 corners, and every own check. Its verdict was SIGNOFF FAIL. Timing, clocks,
 scan, equivalence and the RTL comparison now pass, but the routed database had
 lost the router's patches, because the post-route extraction ran inside the
-routing process, so routing, drc and lvs failed on it. The fix, and the last
-RTL change (the ingress gate rule), came after run 009 and have not been
-through the flow. The figures below come from run 009 unless the table says
+routing process, so routing, drc and lvs failed on it. The fix (the
+extraction in a process of its own) made routing, drc and lvs pass on run
+007's routed block (run 010). The fix, the last RTL change (the ingress gate
+rule) and a slew margin came after run 009, and no complete run has carried
+them yet. The clone of run 009 had no lock folder beside it, so its lock
+comparison was N/A, and `signoff run --only lock` passed in the working copy. The figures below come from run 009 unless the table says
 otherwise. The RTL is frozen at commit `e7a1104` (see the specification,
 section RTL freeze). Every open item is in `signoff/pending`.
 
