@@ -22,8 +22,8 @@ Running the checks
      - What it does
    * - ``make bench``
      - Builds the bench with Verilator (``--binary --timing``, two threads) as
-       the sign-off does, runs the twelve runs and fails if one fails or if all
-       of them take more than 40 s together.
+       the sign-off does, runs the thirteen runs and fails if one fails or if
+       all of them take more than 40 s together.
    * - ``make model-test``
      - Runs the pytest tests of the model.
    * - ``make vectors``
@@ -186,6 +186,18 @@ Test plan
        branches must carry invalid words. They come back in mid-frame five
        frames later. The last branches are swapped out, then new ones in.
      - R11, S2
+   * - ``reswap``
+     - Full traffic on every port. A configuration whose first branches are
+       placed at internal slot 0 is swapped in, then an empty one (CLEAR and
+       SWAP in one write), and once the read side has closed, a new
+       configuration with branches at internal slot 0 again. A second empty
+       configuration is swapped in with an ``ing_sof`` at a new phase,
+       ``N - 4`` cycles after the one that carries ``ing_swap``, so that the
+       frame count restarts in the cycle that takes the swap. A third
+       configuration follows at the new phase. Every egress frame is checked
+       at every slot from the first one that shows each configuration. The
+       bench writes the requests and tables of this run itself.
+     - R11, swap of an empty configuration, phase change
    * - ``make slots48``
      - The runs above at ``SLOTS`` = 48 against the model's 48-slot vectors.
      - R9
@@ -277,8 +289,10 @@ the bench checks them as follows.
 Mutants
 -------
 
-The sign-off's mutant check runs the twelve runs against mutated copies of the
-RTL. The last run (default seed) gave these counts.
+The sign-off's mutant check runs the bench runs against mutated copies of the
+RTL. The sign-off takes at most twelve runs in ``design.json``, so ``reswap`` is
+an extra bench in the sign-off configuration, which counts for the gate-level
+and mutant checks but not at a release. The last run (default seed) gave these counts.
 
 .. list-table::
    :header-rows: 1

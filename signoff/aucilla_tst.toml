@@ -27,6 +27,12 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv"]
 
+# The thirteenth bench run, beyond the twelve that design.json can list
+[[extra_bench]]
+top = "aucilla_tst_tb"
+files = ["tb/aucilla_tst_tb.sv"]
+plusargs = ["+test=reswap"]
+
 # Scan inserted in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

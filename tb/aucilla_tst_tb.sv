@@ -1484,6 +1484,125 @@ module aucilla_tst_tb;
     $display("bench: armed and full, %0d of 4 filler writes ended in ERROR, %0d after waiting", errors_seen, waited);
   endtask
 
+  // Reswap run
+  // The bench writes this run's requests and tables itself. Each configuration
+  // is added in four rounds of one branch on every input port, and first fit
+  // places round r at internal slot r on both of its ports, so internal slots
+  // 4 and up stay empty.
+  localparam bit [31:0] REQUEST_NOP = 32'h0000_0000;
+  localparam bit [31:0] REQUEST_CLEAR = 32'h3000_0000;
+  localparam bit [31:0] REQUEST_SWAP = 32'h4000_0000;
+  localparam bit [63:0] STATUS_MASK = 64'hffff_0000_03ff_ff0f;
+  int expected_executed;
+  int expected_branches;
+  int expected_swaps;
+
+  task automatic write_pair(logic [31:0] low, logic [31:0] high);
+    int tag;
+    push(make_write({high, low}, OKAY, 4095), tag);
+    expected_executed += requests_in({high, low});
+  endtask
+
+  task automatic wait_requests_done();
+    logic [63:0] status;
+    status = 64'd0;
+    status[63:48] = 16'(expected_executed);
+    status[25:16] = 10'(expected_branches);
+    status[15:8] = 8'(expected_swaps);
+    status[3] = expected_swaps % 2 == 1;
+    wait_done(status, STATUS_MASK, 64'd0, {64{1'b1}});
+  endtask
+
+  task automatic provision(int table_number, int variant);
+    logic [31:0] requests [$];
+    for (int index = 0; index < 512; index++)
+      tables[table_number * 512 + index] = 16'd0;
+
+    // Build the adds and the table they lead to
+    for (int round = 0; round < 4; round++)
+      for (int port = 0; port < PORTS; port++) begin
+        int in_slot;
+        int out_port;
+        int out_slot;
+        in_slot = (7 * port + 13 * round + 5 * variant) % SLOTS;
+        out_port = (port + round + 3 * variant + 1) % PORTS;
+        out_slot = (8 * round + port + 16 * variant) % SLOTS;
+        requests.push_back({4'd1, 1'b0, 3'(port), 2'd0, 6'(in_slot), 5'd0, 3'(out_port), 2'd0, 6'(out_slot)});
+        tables[table_number * 512 + out_port * 64 + out_slot] = {3'd0, 1'b1, 1'b0, 3'(port), 2'd0, 6'(in_slot)};
+      end
+
+    // Write them two to a beat
+    $display("bench: core cycle %0d, %0d adds into table %0d", core_cycle, requests.size(), table_number);
+    for (int index = 0; index < requests.size(); index += 2)
+      write_pair(requests[index], requests[index + 1]);
+    expected_branches += requests.size();
+    wait_requests_done();
+  endtask
+
+  task automatic swap_checked(int table_number, bit clear_first);
+    if (clear_first) begin
+      write_pair(REQUEST_CLEAR, REQUEST_SWAP);
+      expected_branches = 0;
+    end else begin
+      write_pair(REQUEST_SWAP, REQUEST_NOP);
+    end
+    command_wait_armed();
+    command_swap_next(table_number, 1'b1);
+
+    // Check that the first frame of the new table is judged
+    if (frame_start[swap_frame % RING] + EGRESS_DELAY < content_judge_from)
+      fail($sformatf("first egress frame of table %0d is not judged", table_number));
+    expected_swaps++;
+    wait_requests_done();
+  endtask
+
+  // Move ing_sof to FRAME - 4 cycles after the one that carries ing_swap, so
+  // that the frame count restarts in the cycle that takes the swap, one cycle
+  // before stage t reads slot 0. Steady frames never bring a restarted slot
+  // count to a swap, and the next swap must not depend on it.
+  task automatic swap_at_restart(int table_number);
+    write_pair(REQUEST_CLEAR, REQUEST_SWAP);
+    expected_branches = 0;
+    command_wait_armed();
+    swap_next_table = table_number;
+    swap_next_sof = 1'b1;
+    while (swap_next_sof)
+      @(core_sample);
+    phase_countdown = FRAME - 4 - frame_position;
+    $display("bench: swap to table %0d with frame %0d, next ing_sof %0d cycles later", table_number, swap_frame,
+             FRAME - 4);
+    expected_swaps++;
+    wait_requests_done();
+  endtask
+
+  task automatic run_reswap();
+    expected_executed = 0;
+    expected_branches = 0;
+    expected_swaps = 0;
+    traffic_mode = TRAFFIC_FULL;
+    traffic_ports = 8'hff;
+    traffic_percent = 100;
+
+    // Swap in a configuration, then an empty one
+    provision(1, 0);
+    swap_checked(1, 1'b0);
+    wait_frames(2);
+    swap_checked(0, 1'b1);
+
+    // Let the read side close, then swap in a new configuration
+    wait_frames(6);
+    provision(2, 1);
+    swap_checked(2, 1'b0);
+    wait_frames(2);
+
+    // Empty it at a phase change, then swap in another at the new phase
+    swap_at_restart(0);
+    wait_frames(6);
+    provision(3, 2);
+    swap_checked(3, 1'b0);
+    wait_frames(2);
+  endtask
+
   // Main
   initial begin
     logic [63:0] header;
@@ -1590,8 +1709,14 @@ module aucilla_tst_tb;
     core_low = core_period - core_high;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $readmemh({CASES, test_name, ".hex"}, script);
-    $readmemh({CASES, test_name, "_tables.hex"}, tables);
+
+    // Give the built-in run a header of its own
+    if (test_name == "reswap") begin
+      script[0] = {COMMAND_HEADER, 8'd0, 16'(SLOTS), 32'd20};
+    end else begin
+      $readmemh({CASES, test_name, ".hex"}, script);
+      $readmemh({CASES, test_name, "_tables.hex"}, tables);
+    end
     if (test_name == "multicast") begin
       $readmemh({CASES, "multicast_ingress.hex"}, vector_in);
       $readmemh({CASES, "multicast_egress.hex"}, vector_out);
@@ -1619,7 +1744,10 @@ module aucilla_tst_tb;
     wait_fab_cycles(12);
     $display("bench: out of reset at core cycle %0d", core_cycle);
 
-    run_script();
+    if (test_name == "reswap")
+      run_reswap();
+    else
+      run_script();
     drain_frames();
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
