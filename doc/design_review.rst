@@ -70,7 +70,7 @@ Aucilla-TST verification document.
    * - R11
      - Gates tied to provisioning freeze state: an output register keeps a valid word, a re-enabled page replays old words, a gate closed in reset leaves outputs unknown.
      - high
-     - Ingress groups are gated by port activity, and an ingress port closes only once neither page holds a valid word. Read side, crossbar and egress open when a swap is armed and close after a drain of four frames. Every gate is open in reset and scan mode.
+     - Ingress groups are gated by port activity, and an ingress port closes only once neither page holds a valid word. Read side, crossbar and egress open when a swap is armed and close after a drain of four frames. Every gate is open in scan mode, and all but the status snapshot's (which must hold in reset) in reset.
      - ``test=idle`` (idle, active, idle), ``test=frame`` (ports idle across a late ``ing_sof``, which found the ingress gate closing with valid words left until commit ``e7a1104``), ``test=reset_core`` (core reset of ports whose gates have closed), four-state reset simulation
    * - R12
      - The datapath carries at most 281.6 Gb/s at 909 ps, so a figure compared with 282 fails at full load.

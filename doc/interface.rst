@@ -397,7 +397,8 @@ groups behind them are stopped. A port that goes idle (``ing_valid`` low)
 keeps its clock until every slot of both ingress pages has been written with
 an invalid word, so that it is never replayed as valid data, also across a
 phase change of ``ing_sof``. Every
-gate is open in reset and while ``scan_mode`` is high.
+gate but the status snapshot's is open in reset, and every gate is open while
+``scan_mode`` is high.
 
 Special cases
 -------------

@@ -340,12 +340,12 @@ long. Reset is active high inside the block.
    * - ``frame_next``
      - in
      - pulse in the cycle before stage ``t`` reads internal slot 0
-   * - ``slot_t[6:0]``
+   * - ``slot_t_next[6:0]``
      - in
-     - internal slot that stage ``t`` reads in this cycle
+     - internal slot that stage ``t`` reads in the next cycle
    * - ``input_enable[7:0]``, ``output_enable[7:0]``
      - out
-     - active enable map bits of ``slot_t``, registered, so valid in cycle ``t+1``
+     - active enable map bits of the slot that stage ``t`` reads, registered, so valid in cycle ``t+1``
    * - ``standby_addr[6:0]``, ``standby_read``, ``standby_write``
      - out
      - standby access: reads or writes all three standby words at the address
@@ -407,6 +407,9 @@ long. Reset is active high inside the block.
    * - ``tst_req_fifo``: ``fab_clk``, ``fab_rst``, ``write``, ``write_data[63:0]``
      - in
      - fabric side: push one entry (only while ``write_ready``)
+   * - ``tst_req_fifo``, ``tst_status_sync``: ``scan_mode``
+     - in
+     - test mode (opens the unit's own gates)
    * - ``tst_req_fifo``: ``write_ready``, ``core_in_reset``
      - out
      - fabric side: room and out of reset; core domain seen in reset
@@ -507,7 +510,15 @@ idle slice stops almost all of its clock power.
      - while a request is executed
    * - Active enable maps
      - at the swap
-   * - Frame timing, engine control, FIFO and status
+   * - Request-FIFO entries (``fab_clk``)
+     - on a write and in a link reset
+   * - Status snapshot (``core_clk``)
+     - when a new snapshot loads, once a handshake round; closed in reset, because the snapshot must hold while the fabric side may capture it
+   * - Status capture registers (``fab_clk``)
+     - on a request of the handshake and in a link reset
+   * - Path assignment's request, candidate, placement, reject and status-count registers
+     - in reset, while the FIFO holds a request, a request is decoded or being placed, a remove searches or ends, or a parity error is counted
+   * - Frame timing, engine valid bits and control, handshake bits
      - not gated
    * - Connection-memory macros
      - not gated, because standby writes come while the read side is idle
@@ -520,7 +531,10 @@ The register-file wrapper has one clock, so an ingress macro's read clock is
 on its port's gate too. That is harmless, because a closed port holds only
 invalid words. A count of invalid writes would not serve as the closing rule,
 because a phase change of ``ing_sof`` leaves some slots of a page unwritten
-for a frame. Every gate is open in reset and while ``scan_mode`` is high. Each macro's two
+for a frame. Every gate except the status snapshot's is open in reset, and every
+gate is open while ``scan_mode`` is high. The FIFO, status and path-assignment
+gates open on the same conditions on which their registers load, so that the
+registers behave as they did on the free clock. Each macro's two
 clock pins get a leaf buffer of their own beside their port registers, and
 each wall's port registers hang on one gate, so that port registers stay
 within 30 ps of their mean arrival.
@@ -690,5 +704,18 @@ its tests:
      - the ``frame`` bench run, with ports that go idle across a late
        ``ing_sof``, received a stale word marked valid
 
+   * - Clock gates for the request-FIFO entries, the status snapshot and
+       capture registers, and path assignment's request and status registers
+     - the idle-power check failed in run 009 (21.98% of full load against
+       15%). The largest idle register groups were the FIFO entries (258 uW),
+       the status snapshot (213 uW) and the first-fit candidate (177 uW), all
+       clocked on every edge while they held their value
+   * - Active enables read at a slot that stands still while the active
+       configuration is empty
+     - the same check: the select lines of the enable read, driven by the
+       frame's slot count, fanned out to about 2,000 multiplexer inputs
+       through 104 buffers, which took 0.9 mW in the idle slice
+
 Run 009 was built from commit ``28d1221``, which has the first two changes
-and not the third.
+and not the later ones. Run 011 was built from commit ``e89b815``, which has
+the first three.

@@ -85,6 +85,7 @@ module aucilla_tst #(
   tst_req_fifo u_req_fifo (
     .fab_clk       (fab_clk),
     .fab_rst       (fab_rst),
+    .scan_mode     (scan_mode),
     .write         (ahb_write),
     .write_data    (ahb_write_data),
     .write_ready   (write_ready),
@@ -101,6 +102,7 @@ module aucilla_tst #(
   tst_status_sync u_status_sync (
     .core_clk      (core_clk),
     .core_link_rst (core_link_rst),
+    .scan_mode     (scan_mode),
     .status_in     (status_word),
     .fab_clk       (fab_clk),
     .fab_link_rst  (fab_link_rst),
@@ -118,6 +120,7 @@ module aucilla_tst #(
   logic [5:0] ingress_slot;
   logic       ingress_page;
   logic [6:0] slot_t;
+  logic [6:0] slot_t_next;
   logic       frame_next;
   logic       ingress_read_page;
   logic       egress_write_page;
@@ -148,6 +151,7 @@ module aucilla_tst #(
     .ingress_slot      (ingress_slot),
     .ingress_page      (ingress_page),
     .slot_t            (slot_t),
+    .slot_t_next       (slot_t_next),
     .frame_next        (frame_next),
     .ingress_read_page (ingress_read_page),
     .egress_write_page (egress_write_page),
@@ -192,7 +196,7 @@ module aucilla_tst #(
     .request_pop           (request_pop),
     .swap_request          (swap_request),
     .frame_next            (frame_next),
-    .slot_t                (slot_t),
+    .slot_t_next           (slot_t_next),
     .input_enable          (input_enable),
     .output_enable         (output_enable),
     .standby_addr          (standby_addr),

@@ -18,6 +18,7 @@ module tst_frame_timer #(
   output logic [5:0] ingress_slot,
   output logic       ingress_page,
   output logic [6:0] slot_t,
+  output logic [6:0] slot_t_next,
   output logic       frame_next,
   output logic       ingress_read_page,
   output logic       egress_write_page,
@@ -144,6 +145,7 @@ module tst_frame_timer #(
   assign ingress_slot      = cycle_q[6:1];
   assign ingress_page      = page_q;
   assign slot_t            = slot_q;
+  assign slot_t_next       = slot_next;
   assign frame_next        = frame_next_q;
   assign ingress_read_page = page_delay_q[2];
   assign egress_write_page = page_delay_q[5];

@@ -13,7 +13,7 @@ module tst_path_assign #(
 
   input  logic         swap_request,
   input  logic         frame_next,
-  input  logic [6:0]   slot_t,
+  input  logic [6:0]   slot_t_next,
   output logic [7:0]   input_enable,
   output logic [7:0]   output_enable,
 
@@ -145,6 +145,24 @@ module tst_path_assign #(
   assign take_head = request_valid && (!decode_valid_q || issue);
   assign request_pop = take_head && half_q;
 
+  // The request and status registers take a clock edge only while a request
+  // is waiting or in flight, a remove runs, or a parity error counts, so
+  // that an idle slice stops their clock. The enable holds every condition on
+  // which one of them loads. The gate is open in scan mode.
+  logic         request_clock_enable;
+  logic         request_clk;
+
+  // A remove's match or exhaustion comes while remove_busy_q is still set.
+  assign request_clock_enable = rst || request_valid || decode_valid_q || find_valid_q
+                                || remove_busy_q || (|parity_error);
+
+  tst_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (request_clk)
+  );
+
   // An entry that vanishes without a pop was flushed by a link reset, so the
   // next entry starts again at its low half.
   always_ff @(posedge clk) begin
@@ -158,12 +176,18 @@ module tst_path_assign #(
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_valid_q <= 1'b0;
-      decode_q <= '0;
     end else if (take_head) begin
       decode_valid_q <= !head_nop;
-      decode_q <= head_request;
     end else if (issue) begin
       decode_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
+      decode_q <= '0;
+    end else if (take_head) begin
+      decode_q <= head_request;
     end
   end
 
@@ -266,7 +290,7 @@ module tst_path_assign #(
   assign remove_exhausted = remove_busy_q && !remove_match_q && !found && !standby_read_q && !compare_valid_q;
   assign remove_done = remove_match_q || remove_exhausted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (rst) begin
       candidate_q <= '0;
     end else if (issue_add) begin
@@ -282,34 +306,42 @@ module tst_path_assign #(
   always_ff @(posedge clk) begin
     if (rst) begin
       find_valid_q <= 1'b0;
+    end else begin
+      find_valid_q <= issue_add;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
       find_request_q <= '0;
       find_range_q <= 1'b0;
       find_used_q <= 1'b0;
-    end else begin
-      find_valid_q <= issue_add;
-      if (issue_add) begin
-        find_request_q <= decode_q;
-        find_range_q <= add_out_of_range;
-        find_used_q <= slot_used;
-      end
+    end else if (issue_add) begin
+      find_request_q <= decode_q;
+      find_range_q <= add_out_of_range;
+      find_used_q <= slot_used;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       place_valid_q <= 1'b0;
+    end else begin
+      place_valid_q <= add_placed;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
       place_input_port_q <= '0;
       place_input_slot_q <= '0;
       place_output_port_q <= '0;
       place_output_slot_q <= '0;
-    end else begin
-      place_valid_q <= add_placed;
-      if (find_valid_q) begin
-        place_input_port_q <= find_request_q[26:24];
-        place_input_slot_q <= find_request_q[21:16];
-        place_output_port_q <= find_request_q[10:8];
-        place_output_slot_q <= find_request_q[5:0];
-      end
+    end else if (find_valid_q) begin
+      place_input_port_q <= find_request_q[26:24];
+      place_input_slot_q <= find_request_q[21:16];
+      place_output_port_q <= find_request_q[10:8];
+      place_output_slot_q <= find_request_q[5:0];
     end
   end
 
@@ -450,13 +482,30 @@ module tst_path_assign #(
     end
   end
 
-  // Read the active enables
+  // Read the active enables at a slot of their own. It follows the frame's
+  // slot t while the active configuration holds a branch, and stands still
+  // while it holds none: the maps are then all zero, whatever the slot, and
+  // the select lines, which fan out to about 2,000 multiplexer inputs, stop
+  // toggling in an idle slice. It loads the next slot on the cycle before
+  // active_nonempty_q is set, so it equals slot t whenever that is set.
+  logic       map_slot_open;
+  logic [6:0] map_slot_q;
   logic [7:0] input_enable_next;
   logic [7:0] output_enable_next;
 
+  assign map_slot_open = swap_load ? branches_q != '0 : active_nonempty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_slot_q <= '0;
+    end else if (map_slot_open) begin
+      map_slot_q <= slot_t_next;
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_enable_read
-    assign input_enable_next[p] = enable_input_q[p][slot_t];
-    assign output_enable_next[p] = enable_output_q[p][slot_t];
+    assign input_enable_next[p] = enable_input_q[p][map_slot_q];
+    assign output_enable_next[p] = enable_output_q[p][map_slot_q];
   end
 
   always_ff @(posedge clk) begin
@@ -523,16 +572,19 @@ module tst_path_assign #(
 
   assign executed_event = find_valid_q || (issue_other && !issue_remove) || remove_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (rst) begin
       executed_q <= '0;
+    end else if (executed_event) begin
+      executed_q <= executed_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       branches_q <= '0;
       busy_q <= 1'b0;
     end else begin
-      if (executed_event) begin
-        executed_q <= executed_q + 16'd1;
-      end
-
       if (clear_now) begin
         branches_q <= '0;
       end else if (place_valid_q) begin
@@ -561,7 +613,7 @@ module tst_path_assign #(
                        : remove_out_of_range ? REASON_RANGE
                        : REASON_NOT_FOUND;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (rst || clear_status_now) begin
       reject_count_q <= '0;
       reject_request_q <= '0;
@@ -581,7 +633,7 @@ module tst_path_assign #(
   end
 
   // Count parity errors per port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (rst || clear_status_now) begin
         parity_count_q[p] <= '0;

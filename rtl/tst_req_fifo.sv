@@ -3,6 +3,7 @@
 module tst_req_fifo (
   input  logic        fab_clk,
   input  logic        fab_rst,
+  input  logic        scan_mode,
   input  logic        write,
   input  logic [63:0] write_data,
   output logic        write_ready,
@@ -93,7 +94,21 @@ module tst_req_fifo (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
+  // The entries take a clock edge only on a write or a link reset, so that
+  // an idle host interface stops their clock. The gate is open in scan mode.
+  logic        entry_clock_enable;
+  logic        entry_clk;
+
+  assign entry_clock_enable = fab_link_rst || write;
+
+  tst_clock_gate u_entry_gate (
+    .clk         (fab_clk),
+    .enable      (entry_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (fab_link_rst) begin
         entry_q[i] <= '0;

@@ -3,6 +3,7 @@
 module tst_status_sync (
   input  logic         core_clk,
   input  logic         core_link_rst,
+  input  logic         scan_mode,
   input  logic [191:0] status_in,
 
   input  logic         fab_clk,
@@ -45,14 +46,41 @@ module tst_status_sync (
 
   // The snapshot has no reset. The fabric side may be capturing it when the
   // core side enters reset, so it must stay still until the next request.
-  always_ff @(posedge core_clk) begin
+  // It takes a clock edge only when it loads, so that it costs no clock
+  // power between snapshots. The gate is open in scan mode.
+  logic         snapshot_clock_enable;
+  logic         snapshot_clk;
+
+  assign snapshot_clock_enable = !core_link_rst && snapshot_free;
+
+  tst_clock_gate u_snapshot_gate (
+    .clk         (core_clk),
+    .enable      (snapshot_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!core_link_rst && snapshot_free) begin
       snapshot_q <= status_in;
     end
   end
 
-  // Capture the snapshot behind the synchronized request
-  always_ff @(posedge fab_clk) begin
+  // Capture the snapshot behind the synchronized request. The capture
+  // registers take a clock edge only on a request or a link reset.
+  logic         capture_clock_enable;
+  logic         capture_clk;
+
+  assign capture_clock_enable = fab_link_rst || request_seen != acknowledge_q;
+
+  tst_clock_gate u_capture_gate (
+    .clk         (fab_clk),
+    .enable      (capture_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (fab_link_rst) begin
       acknowledge_q <= 1'b0;
       status_out_q <= '0;
