@@ -292,7 +292,8 @@ Mutants
 The sign-off's mutant check runs the bench runs against mutated copies of the
 RTL. The sign-off takes at most twelve runs in ``design.json``, so ``reswap`` is
 an extra bench in the sign-off configuration, which counts for the gate-level
-and mutant checks but not at a release. The last run (default seed) gave these counts.
+and mutant checks but not at a release. The last run (default seed, commit ``056b837`` with the ``reswap`` run) gave
+these counts.
 
 .. list-table::
    :header-rows: 1
@@ -304,14 +305,15 @@ and mutant checks but not at a release. The last run (default seed) gave these c
    * - All modules
      - 26 of 30
      - 26
-     - 2
+     - 1
    * - Control logic
      - 16 of 20
      - 14
-     - 0
+     - 1
 
-The survivors below change no output, as the documents and the RTL show, so
-no test can catch them. Each is named as in ``mutants.csv``.
+The survivors below change no output that the interface defines, as the
+documents and the RTL show, so no test can catch them. Each is named as in
+``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +322,19 @@ no test can catch them. Each is named as in ``mutants.csv``.
    * - Place
      - Change
      - Why no output changes
+   * - ``rtl/tst_clock_gate.sv:10``
+     - the clock of the status capture gate inverted, so the capture
+       registers load on the falling edge of ``fab_clk``
+     - The status copy is captured half a cycle earlier. The interface gives
+       the copy no exact age, and the AHB read data register still samples it
+       on the rising edge.
    * - ``rtl/tst_conn_mem.sv:158``
      - ``u_conn_mem.wdata_b[175]`` inverted, bit 7 of lane 5 of the
        egress-address word
      - An egress-address lane carries a six-bit output slot. The datapath and
        the remove search read only those bits, and the replay copies the word
        whole.
-   * - ``rtl/tst_path_assign.sv:348``
+   * - ``rtl/tst_path_assign.sv:380``
      - bit 4 of the constant in the crossbar-select lane of a placed branch
      - A select lane carries a three-bit input port. Bits 3 to 7 are never
        read.
@@ -336,24 +344,20 @@ no test can catch them. Each is named as in ``mutants.csv``.
      - An output port is enabled in an internal slot only together with the
        input port of its branch. The crossbar never passes on a word from a
        read that the enable maps did not ask for.
-   * - ``rtl/tst_ingress_port.sv:77``
-     - the reset term of port 7's gate enable stuck at 0
-     - The gate is closed only while neither page holds a valid word, so a
-       reset that finds it closed has nothing to clear behind it. The
-       ``reset_core`` run checks exactly that case.
-   * - ``rtl/tst_path_assign.sv:318``
+   * - ``rtl/tst_path_assign.sv:350``
      - ``standby_write_q`` set in reset
      - The write in reset lands in internal slot 0 of a page whose
        configuration the reset empties. A later add there rewrites its own
        lanes, and no other lane of that slot is enabled.
-   * - ``rtl/tst_frame_timer.sv:120``
-     - the drain count loaded with 6 instead of 4
-     - The read side, crossbar and egress stay clocked for two more frames
-       with empty enable maps, and the outputs are already low.
-   * - ``rtl/tst_path_assign.sv:420``
-     - the dirty map marked at the last placed slot in every cycle
-     - The replay copies extra words from the new active page into the other
-       page, which already holds the same configuration.
+   * - ``rtl/tst_frame_timer.sv:121``
+     - the read-side drain loaded with six frames instead of four
+     - The read side stays open two frames longer with nothing active, so it
+       sends invalid words, as the closed egress ports do.
+   * - ``rtl/tst_path_assign.sv:452``
+     - the dirty map also marks the last searched slot when a remove matches
+     - The replay then copies one more slot from the active configuration to
+       the standby one. A slot that no request changed since the last replay
+       holds the same words in both pages, so the copy changes nothing.
 
 Both draws meet their bars. These survivors would need a proof of no effect
 rather than a better test, and the check stops each proof after about a minute.
