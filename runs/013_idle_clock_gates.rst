@@ -83,3 +83,8 @@ comparison. The full load of the new netlist was not measured here. Its gated re
 workload, so its full load will be somewhat lower and the ratio somewhat higher than 8.83%. The placed slack lost
 40 ps on the paths from ``decode_q`` into the reject and candidate registers, which the repair after the tree
 recovered. Routing, the final figures and the sign-off of this RTL come with the next complete run.
+
+A second variant (``VARIANT=gates2``) repeated the flow with the 0.216 um M5 straps of commit ``611dac6`` and went
+on to global route: no overflow and a worst setup slack of +14.4 ps. The wider straps took 3.6% of the M3 and 4.0%
+of the M5 routing resources, and usage stood at 37.5% on M3 and 16.2% on M5, against 37.9% and 16.1% in run 011
+with 0.12 um straps and the older RTL. Detailed routing of either variant was not run.
