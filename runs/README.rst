@@ -110,11 +110,38 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 (routing, drc, lvs pass)
      - as 007
+   * - `011 <011_clean_routed_signoff.rst>`_
+     - RTL of commit ``e89b815`` (frozen RTL)
+     - GDS, complete sign-off (only the VSS drop open)
+     - +3.9 (after the swap)
+     - 0
+     - +20.8 at SS, +1.4 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,702 cells and 6,661 macros, 51.1%
+   * - `012 <012_m5_strap_width.rst>`_
+     - run 009's routed block, grid built again
+     - ir check only
+     -
+     -
+     -
+     -
+     -
+     - VSS 2.005% to 1.52% with 0.216 um M5 straps
+   * - `013 <013_idle_clock_gates.rst>`_
+     - RTL of commit ``056b837`` (clock gates)
+     - clock tree, then global route with the wider straps
+     - +20.5 after the tree, +14.4 at global route
+     - 0
+     - 8,342 hold buffers
+     - 0
+     -
+     - idle 1.94 mW at the tree stage
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 009, reduced by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 011, reduced by
 ``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.

@@ -1,7 +1,7 @@
 RC correlation
 ==============
 
-Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 007, built from the files of commit ``de4c3f2``, and copied here.
+Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 011, built from the files of commit ``e89b815``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py`` writes into the flow's platform copy.
 
 Routed block ``build/flow/results/asap7/aucilla_tst/base/6_final.odb``, extracted parasitics ``build/metrics/rc/6_final_rcx.spef``, layer values ``build/flow/platform/asap7/setRC.tcl``.
 Each layer takes the nets that have at least 90% of their wire on it and 10 um of wire in all.
@@ -24,62 +24,62 @@ A layer passes within 5% in capacitance and 10% in resistance.
      - R error
      - Result
    * - M2
-     - 40
-     - 723
-     - 0.1845
+     - 54
+     - 848
      - 0.1760
-     - -4.6%
-     - 46.23
+     - 0.1697
+     - -3.6%
      - 30.33
-     - -34.4%
-     - FAIL
+     - 30.02
+     - -1.0%
+     - pass
    * - M3
-     - 993
-     - 18337
-     - 0.1540
+     - 924
+     - 18365
      - 0.1600
-     - +3.9%
-     - 36.33
-     - 31.10
-     - -14.4%
-     - FAIL
-   * - M4
-     - 418
-     - 10199
-     - 0.1894
-     - 0.1828
-     - -3.5%
-     - 20.31
-     - 18.02
-     - -11.3%
-     - FAIL
-   * - M5
-     - 421
-     - 11874
-     - 0.1716
-     - 0.1558
-     - -9.2%
-     - 19.30
-     - 18.94
-     - -1.9%
-     - FAIL
-   * - M6
-     - 384
-     - 7894
-     - 0.1761
-     - 0.1713
-     - -2.7%
-     - 11.86
-     - 11.92
+     - 0.1608
      - +0.5%
+     - 31.10
+     - 31.47
+     - +1.2%
+     - pass
+   * - M4
+     - 394
+     - 9786
+     - 0.1828
+     - 0.1821
+     - -0.4%
+     - 18.02
+     - 18.16
+     - +0.8%
+     - pass
+   * - M5
+     - 501
+     - 15493
+     - 0.1558
+     - 0.1586
+     - +1.8%
+     - 18.94
+     - 19.10
+     - +0.8%
+     - pass
+   * - M6
+     - 359
+     - 7290
+     - 0.1713
+     - 0.1689
+     - -1.4%
+     - 11.92
+     - 12.03
+     - +1.0%
      - pass
    * - M7
-     - 22
-     - 528
-     - 0.1470
+     - 23
+     - 695
      - 0.1816
-     - +23.5%
-     - 12.53
+     - 0.1775
+     - -2.3%
      - 12.60
-     - +0.5%
-     - FAIL
+     - 12.66
+     - +0.4%
+     - pass
