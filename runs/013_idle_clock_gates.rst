@@ -8,7 +8,7 @@ Run 009's idle-power check failed:
    idle_power: idle standard cells: 4.8215 mW over 178857 instances
    idle_power: FAIL idle is 21.98% of full load (at most 15%)
 
-Its power session, read cell by cell, showed where the idle slice spent its power. With every port idle and
+Its power analysis, read cell by cell, showed where the idle slice spent its power. With every port idle and
 nothing provisioned, 1,768 of 9,940 ``core_clk`` register clock pins and all 756 ``fab_clk`` ones still toggled.
 
 .. list-table::
