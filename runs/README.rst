@@ -137,6 +137,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      -
      - idle 1.94 mW at the tree stage
+   * - `014 <014_gated_rtl_routed.rst>`_
+     - as 013, with 0.216 um M5 straps
+     - GDS, sign-off in part
+     - +3.7 (after the swap)
+     - 0
+     - -0.24 at SS on one scan input, +2.7 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - VSS drop 1.51%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
