@@ -37,7 +37,10 @@ gridded again, run 012), clock gates on the FIFO, status and request
 registers with a held enable-read slot (idle 1.94 mW, 8.8% of full load, at
 the clock-tree stage, run 013; a post-freeze RTL change whose reason is the
 failing idle-power report), and a global-route margin of 40 ps taken from run
-011's losses. No complete run has carried them yet. The figures below come from
+011's losses. Run 014 routed the gated RTL with the wider straps: routing,
+drc, lvs and the drop (VSS 1.51%) pass there, setup is +3.7 ps, and one scan
+input misses hold at SS by 0.24 ps (sign-off in part). No complete run has
+carried these fixes yet. The figures below come from
 run 011 unless the table says otherwise. The RTL was frozen at commit `e7a1104`
 (see the specification, section RTL freeze). Every open item is in
 `signoff/pending`.
@@ -50,7 +53,7 @@ run 011 unless the table says otherwise. The RTL was frozen at commit `e7a1104`
 | Clock-pin slew | 60 ps at typical | 45.6 ps | run 011, sign-off `clocks` |
 | Data slew | 320 ps | none over (300 ps at SS, 308 ps at FF) | run 011, sign-off `electrical` |
 | Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 011, sign-off `routing` |
-| IR drop | 2% per rail | 2.005% on VSS (open), 1.857% on VDD; 1.52% and 1.34% with the wider M5 straps | run 011, sign-off `ir`; run 012 |
+| IR drop | 2% per rail | 2.005% on VSS (open), 1.857% on VDD; 1.51% and 1.34% with the wider M5 straps | run 011, sign-off `ir`; run 014 |
 | DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's (71 of 352 windows), no wire missing from the GDS, no open or short | run 011, sign-off `drc`, `lvs` |
 | Power | | 167.3 mW on the workload at TT, of which 145.6 mW macro estimates and 21.6 mW standard cells | run 011, sign-off `power` |
 | Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | bench `test=workload` |
