@@ -89,3 +89,9 @@ max = 1100
 [[goal]]
 figure = "macro_area_um2"
 min = 6650
+
+# Outline at RTL freeze: 9,702 um2 of standard cells and 6,661 um2 of macros after routing give a core of
+# 152.9 x 214.0 um at 50% utilization and 1.4 tall to 1 wide, and a die of about 155.1 x 216.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 33600
