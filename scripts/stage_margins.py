@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 LIMIT_PCT = 1.0
@@ -68,6 +69,31 @@ def read_margins(path):
     return stages
 
 
+def endpoint_class(endpoint):
+    index = re.compile(r"\[\d+\]")
+    if "/" not in endpoint:
+        return "port " + index.sub("", endpoint)
+    instance, pin = endpoint.rsplit("/", 1)
+    unit = index.sub("[*]", instance.split(".")[0])
+    if pin in ("ENA", "SE") and "icg" in instance:
+        kind = "clock-gate enable"
+    elif unit == instance or "$" in instance or pin in ("D", "SI"):
+        kind = "register " + pin
+    else:
+        kind = "macro " + index.sub("", pin)
+    return f"{unit} {kind}"
+
+
+def largest_losses(stage_slacks, final_slacks, common, margin, count):
+    losses = sorted(((stage_slacks[endpoint] - final_slacks[endpoint], endpoint) for endpoint in common), reverse=True)
+    classes = {}
+    for loss, endpoint in losses:
+        if loss <= margin:
+            break
+        classes[endpoint_class(endpoint)] = classes.get(endpoint_class(endpoint), 0) + 1
+    return losses[:count], sorted(classes.items(), key=lambda item: -item[1])
+
+
 def compare(stage_slacks, final_slacks, margin):
     common = sorted(set(stage_slacks) & set(final_slacks))
     losses = [(stage_slacks[endpoint] - final_slacks[endpoint], endpoint) for endpoint in common]
@@ -76,7 +102,7 @@ def compare(stage_slacks, final_slacks, margin):
     return common, over, worst
 
 
-def write_table(path, results, final_path, reports, limit):
+def write_table(path, results, final_path, reports, limit, details):
     lines = [
         "Stage setup margins",
         "===================",
@@ -92,6 +118,14 @@ def write_table(path, results, final_path, reports, limit):
     for row in [header] + results:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}".rstrip() for cell in row[1:])
+    for stage, margin, top, classes in details:
+        title = f"Largest losses from {stage}"
+        lines += ["", title, "-" * len(title), "", f"Endpoints that lose more than {margin:g} ps, by class:", ""]
+        lines += [f"* {name}: {number}" for name, number in classes] or ["* none"]
+        lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Loss (ps)", "     - Endpoint",
+                  "     - Class"]
+        for loss, endpoint in top:
+            lines += [f"   * - {loss:.1f}", f"     - ``{endpoint}``", f"     - {endpoint_class(endpoint)}"]
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -115,6 +149,7 @@ def main():
 
     # Compare each stage with sign-off
     results = []
+    details = []
     missed = []
     broken = []
     for stage, report, margin in stages:
@@ -138,11 +173,15 @@ def main():
             f"{len(final_slacks) - len(common)} only at sign-off), margin {margin:g} ps")
         say(f"{stage}: {len(over)} lose more than {margin:g} ps, {share:.2f}% (limit {options.limit:g}%), "
             f"worst loss {worst[0]:.1f} ps at {worst[1]} ... {'PASS' if ok else 'FAIL'}")
+        top, classes = largest_losses(stage_slacks, final_slacks, common, margin, 10)
+        details.append((stage, margin, top, classes))
+        for name, number in classes[:5]:
+            say(f"{stage}: {number} over the margin in class {name}")
         results.append([stage, f"{margin:g}", str(len(common)), str(len(over)), f"{share:.2f}%",
                         f"{worst[0]:.1f}", "pass" if ok else "FAIL"])
 
     if options.table:
-        write_table(options.table, results, options.final, options.reports, options.limit)
+        write_table(options.table, results, options.final, options.reports, options.limit, details)
 
     if broken:
         say(f"FAIL could not compare {', '.join(broken)}")
