@@ -72,6 +72,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export MACRO_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+# Drive each macro's clock buffer from the net two buffers above its register's leaf, so that the macro is
+# clocked ahead of the registers that write it. Its 50 ps write hold then took 490 hold cells against 1,186 with
+# one level, and the tree-stage repair still met setup (run 015).
+export MACRO_CLOCK_LEVELS ?= 2
+# The kit's don't-use list bars the delay cells with every *xp* cell. Hold repair after the tree takes them, and
+# run 015 needed 4,547 hold cells (464 um2) in place of 8,342 buffers (608 um2).
+export HOLD_DELAY_CELLS ?= */HB*xp67_ASAP7_75t_R
 
 # Repair after the tree, in the post-tree hook, once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1

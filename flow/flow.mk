@@ -34,7 +34,8 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
-	report-place image early clean-flow cts route finish handoff report-cts image-routed
+	report-place image early clean-flow cts route finish handoff report-cts image-routed \
+	report-hold-buffers
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/.generated
@@ -82,6 +83,12 @@ report-cts: $(RESULTS)/4_cts.odb
 		CORNERS=typical TREE_STAGE=4_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/reports/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts_tree CORNERS="slow fast" \
 		TREE_STAGE=4_cts
+
+# Hold buffers by endpoint class, after the tree and on the final block
+report-hold-buffers: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
+	for stage in 4_cts 6_final; do \
+	  HOLD_DB=$(RESULTS)/$$stage.odb $(OPENROAD) $(FLOW_DIR)/reports/hold_buffers.tcl | tee $(REPORTS)/$${stage}_hold_buffers.log; \
+	done
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
 HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff

@@ -1,7 +1,7 @@
 # After clock tree synthesis
 
-# Hang each macro's clock pins on a leaf buffer of their own. It is driven from the net above the leaf buffer of
-# the register beside them, so that the macro and its registers see about the same insertion delay.
+# Hang each macro's clock pins on a leaf buffer of their own, driven from a net MACRO_CLOCK_LEVELS buffers above the
+# register beside them.
 set block [ord::get_db_block]
 set macro_index 0
 dict for {macro pins} $::macro_clock_pins {
@@ -20,13 +20,15 @@ dict for {macro pins} $::macro_clock_pins {
     set sum_y [expr {$sum_y + $pin_y}]
   }
 
-  # Find the net above the register's leaf buffer
+  # Find the net MACRO_CLOCK_LEVELS buffers above the register's clock pin
   set source [[[$block findInst $register] findITerm CLK] getNet]
-  foreach iterm [$source getITerms] {
-    set input [[$iterm getInst] findITerm A]
-    if { [$iterm isOutputSignal] && $input ne "" && $input ne "NULL" } {
-      set source [$input getNet]
-      break
+  for { set level 0 } { $level < $::env(MACRO_CLOCK_LEVELS) } { incr level } {
+    foreach iterm [$source getITerms] {
+      set input [[$iterm getInst] findITerm A]
+      if { [$iterm isOutputSignal] && $input ne "" && $input ne "NULL" } {
+        set source [$input getNet]
+        break
+      }
     }
   }
   [$buffer findITerm A] connect $source
@@ -43,6 +45,9 @@ detailed_placement
 # Read the SDC again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
+
+# Free the kit's delay cells for hold repair, which otherwise strings plain buffers
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # Repair setup and hold at both corners, then legalize
 estimate_parasitics -placement
