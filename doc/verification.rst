@@ -22,7 +22,7 @@ Running the checks
      - What it does
    * - ``make bench``
      - Builds the bench with Verilator (``--binary --timing``, two threads) as
-       the sign-off does, runs the thirteen runs and fails if one fails or if
+       the sign-off does, runs the twelve runs and fails if one fails or if
        all of them take more than 40 s together.
    * - ``make model-test``
      - Runs the pytest tests of the model.
@@ -129,7 +129,21 @@ Test plan
        an empty configuration. Two configurations in which the output ports of
        each pair (0 and 1, 2 and 3, and so on) hold different numbers of
        branches, one of them none, swapped in one after the other.
-     - R4, R5, R6, S4, requests while armed
+
+       The run ends with a reswap sequence under full traffic on every port,
+       whose requests and tables the bench writes itself. A CLEAR_STATUS and
+       an empty configuration clear what the script left, and the read side
+       closes. A configuration whose first branches are placed at internal
+       slot 0 is swapped in, then an empty one (CLEAR and SWAP in one write),
+       and once the read side has closed, a new configuration with branches at
+       internal slot 0 again. A second empty configuration is swapped in with
+       an ``ing_sof`` at a new phase, ``N - 4`` cycles after the one that
+       carries ``ing_swap``, so that the frame count restarts in the cycle that
+       takes the swap. A third configuration follows at the new phase. Every
+       egress frame is checked at every slot from the first one that shows
+       each configuration. The watchdog covers the script and the sequence.
+     - R4, R5, R6, R11, S4, requests while armed, swap of an empty
+       configuration, phase change
    * - ``remove``
      - Eight consecutive adds in one internal slot and eight in the next,
        checked after the swap and again after the other page becomes active.
@@ -173,8 +187,11 @@ Test plan
      - random start
    * - ``reset_cross``
      - A core reset started in each of 48 core cycles after a request write,
-       and a fabric reset in each of 18 fabric cycles, covering the FIFO write,
-       the pointer crossing, the engine and a status refresh.
+       and in each of the 12 core cycles after a write is queued, so that it
+       falls in the write's address and data phases. A fabric reset in each
+       of 18 fabric cycles. Together they cover the FIFO write, the pointer
+       crossing, the engine and a status refresh. The AHB outputs must change
+       only at a ``fab_clk`` edge (see Planted faults).
      - S1, R7
    * - ``frame``
      - Missing ``ing_sof``, ``ing_sof`` early, late and at an odd phase, and a
@@ -186,18 +203,6 @@ Test plan
        branches must carry invalid words. They come back in mid-frame five
        frames later. The last branches are swapped out, then new ones in.
      - R11, S2
-   * - ``reswap``
-     - Full traffic on every port. A configuration whose first branches are
-       placed at internal slot 0 is swapped in, then an empty one (CLEAR and
-       SWAP in one write), and once the read side has closed, a new
-       configuration with branches at internal slot 0 again. A second empty
-       configuration is swapped in with an ``ing_sof`` at a new phase,
-       ``N - 4`` cycles after the one that carries ``ing_swap``, so that the
-       frame count restarts in the cycle that takes the swap. A third
-       configuration follows at the new phase. Every egress frame is checked
-       at every slot from the first one that shows each configuration. The
-       bench writes the requests and tables of this run itself.
-     - R11, swap of an empty configuration, phase change
    * - ``make slots48``
      - The runs above at ``SLOTS`` = 48 against the model's 48-slot vectors.
      - R9
@@ -219,6 +224,8 @@ Every run also checks these rules in every cycle once the resets have acted:
   allowed, a two-cycle ERROR, OKAY without wait states outside a transfer),
   ``ahb_hrdata`` is zero outside the data phase of a read that ends OKAY, and
   during the fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+* ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` change only at a
+  ``fab_clk`` edge or with ``fab_rst_n``.
 
 Figures
 -------
@@ -289,11 +296,9 @@ the bench checks them as follows.
 Mutants
 -------
 
-The sign-off's mutant check runs the bench runs against mutated copies of the
-RTL. The sign-off takes at most twelve runs in ``design.json``, so ``reswap`` is
-an extra bench in the sign-off configuration, which counts for the gate-level
-and mutant checks but not at a release. The last run (default seed, commit ``056b837`` with the ``reswap`` run) gave
-these counts.
+The sign-off's mutant check runs the twelve bench runs against mutated copies
+of the RTL. The last run of the check (default seed, commit ``056b837``, with
+the reswap sequence as a run of its own) gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +366,82 @@ documents and the RTL show, so no test can catch them. Each is named as in
 
 Both draws meet their bars. These survivors would need a proof of no effect
 rather than a better test, and the check stops each proof after about a minute.
+
+Planted faults
+--------------
+
+The sign-off's faults check plants each hazard of the Aucilla-TST design
+review, and a late load of the held enable slot after a swap from an empty
+configuration, in a copy of the project. The bench run named for each must
+fail on it while it passes on the clean copy. Each fault is a short patch in
+``tests/faults`` and a ``[[fault]]`` entry in ``signoff/aucilla_tst.toml``. You
+run them with ``signoff run signoff/aucilla_tst.toml --only project``, which
+builds the bench once for each patch and takes about seven minutes on three
+cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 40 12 16
+
+   * - Patch
+     - Finding
+     - What it plants
+     - Run
+     - Result
+   * - ``reset_release_only``
+     - S1
+     - The core reset carried into the fabric domain and the link-reset
+       request carried into the core domain go through reset synchronizers
+       that assert at once and synchronize only the release.
+     - ``reset_cross``
+     - caught (AHB outputs change 0.5 ns after a ``fab_clk`` edge)
+   * - ``ingress_gate_one_frame``
+     - S2
+     - The ingress gate watches only the page that is not being written, so it
+       closes after one frame of invalid words.
+     - ``idle``
+     - caught (stale valid words after the port goes idle)
+   * - ``armed_full_wait``
+     - S3
+     - A write to ``REQUEST`` that finds the FIFO full while a swap is armed
+       waits instead of ending in ERROR.
+     - ``ahb``
+     - caught (wait states beyond the limit)
+   * - ``clear_while_armed``
+     - S4
+     - A CLEAR issues while a swap is armed.
+     - ``swap``
+     - caught (the swapped-in configuration sends nothing)
+   * - ``add_read_before_write``
+     - R1
+     - The merged standby words are registered once more before the write, so
+       the next add's read meets the previous add's write and is lost.
+     - ``remove``
+     - caught (wrong words after the swap)
+   * - ``held_slot_late``
+     - none
+     - The held slot of the active enable read (``map_slot_q``) loads one cycle
+       late after a swap from an empty configuration.
+     - ``swap``
+     - caught (missing words in the first slots after the swap)
+
+Every fault is caught, so there is no miss to list. The last run of the check
+gave ``PASS faults 6 of 6 items passed``.
+
+A zero-delay simulation cannot show the partial pointer clear that S1
+describes, because every bit of a register sees a reset at the same edge. It
+can show where the reset arrives, so the bench checks that ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` change only at a ``fab_clk`` edge or with
+``fab_rst_n``, which it drives just after the edge. ``reset_cross`` starts a
+core reset in each core cycle of a request write, so a reset that reaches the
+fabric domain without synchronization ends the write's data phase in the
+middle of a cycle. Before this check and sweep were added, the S1 patch passed
+every run.
+
+The swap run alone catches the held-slot patch in its script part, at the
+swap to table 10. With the script skipped, its reswap sequence also fails on
+it, at the second swap from an empty configuration, as the separate
+``reswap`` run did before it was folded into ``swap``.
 
 What is not covered
 -------------------

@@ -27,12 +27,6 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv"]
 
-# The thirteenth bench run, beyond the twelve that design.json can list
-[[extra_bench]]
-top = "aucilla_tst_tb"
-files = ["tb/aucilla_tst_tb.sv"]
-plusargs = ["+test=reswap"]
-
 # Scan inserted in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -108,3 +102,34 @@ reason = "the status snapshot is captured only after the synchronized request an
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats BUSY as IDLE"
+
+# Hazards of the design review, each planted where the bench must catch it
+# S1: carried resets synchronized on release only
+[[fault]]
+patch = "tests/faults/reset_release_only.patch"
+fails = "bench:run/test=reset_cross"
+
+# S2: ingress gate closing after one invalid frame
+[[fault]]
+patch = "tests/faults/ingress_gate_one_frame.patch"
+fails = "bench:run/test=idle"
+
+# S3: request write waiting while armed and full
+[[fault]]
+patch = "tests/faults/armed_full_wait.patch"
+fails = "bench:run/test=ahb"
+
+# S4: CLEAR executing while a swap is armed
+[[fault]]
+patch = "tests/faults/clear_while_armed.patch"
+fails = "bench:run/test=swap"
+
+# R1: add's read ahead of the previous add's write
+[[fault]]
+patch = "tests/faults/add_read_before_write.patch"
+fails = "bench:run/test=remove"
+
+# Held enable slot loading late after a swap from an empty configuration
+[[fault]]
+patch = "tests/faults/held_slot_late.patch"
+fails = "bench:run/test=swap"

@@ -21,6 +21,7 @@ module aucilla_tst_tb;
   localparam int VECTOR_IN = 3 * FRAME;
   localparam int VECTOR_OUT = 5 * FRAME + 5;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int WRITE_SWEEP_CYCLES = 12;
 
   // Bus responses and registers
   localparam bit [1:0] OKAY = 2'd0;
@@ -793,6 +794,22 @@ module aucilla_tst_tb;
                      data_phase.data, data_phase.mask));
   endtask
 
+  // Check that the AHB outputs move only with fab_clk
+  // Both resets reach the fabric domain through synchronizers, so the outputs
+  // change only at a fab_clk edge or with fab_rst_n, which the bench drives
+  // just after it. A change later in the cycle means that an asynchronous
+  // reset reaches them through logic.
+  realtime fab_edge_time;
+
+  always @(posedge fab_clk)
+    fab_edge_time = $realtime;
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata) begin
+    if (fab_checks_on && !scan_checks_off && $realtime - fab_edge_time > DRIVE_DELAY + 0.001)
+      fail($sformatf("AHB outputs changed %.3f ns after the fab_clk edge: hreadyout %b hresp %b hrdata %h",
+                     $realtime - fab_edge_time, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+  end
+
   // Scenario side of the bus
   task automatic push(transfer_t transfer, output int tag);
     next_tag++;
@@ -1393,7 +1410,6 @@ module aucilla_tst_tb;
 
   task automatic command_reset_sweep(bit [7:0] kind, int first, int last, logic [63:0] word);
     logic [63:0] status;
-    logic [63:0] value;
     int tag;
     for (int offset = first; offset <= last; offset++) begin
       drain_bus();
@@ -1403,15 +1419,7 @@ module aucilla_tst_tb;
         while (core_cycle < result_core_cycle[tag] + offset)
           @(core_sample);
         core_reset_pulse(16, 1'b0, 64'd0);
-        wait_fab_cycles(24);
-        read_okay(ADDRESS_STATUS, value);
-        if (value !== 64'd0)
-          fail($sformatf("core reset at offset %0d: STATUS %s, expected zero", offset, status_text(value)));
-        read_okay(ADDRESS_REJECT, value);
-        if (value !== 64'd0)
-          fail($sformatf("core reset at offset %0d: REJECT %h, expected zero", offset, value));
-        write_retry(word);
-        wait_done((64'd2 << 48) | (64'd2 << 16), {64{1'b1}}, 64'd0, {64{1'b1}});
+        check_after_core_reset(offset, word);
       end else begin
         logic [63:0] previous;
         int executed;
@@ -1431,6 +1439,32 @@ module aucilla_tst_tb;
       end
     end
     $display("bench: %s reset swept over offsets %0d to %0d", kind == 0 ? "core" : "fabric", first, last);
+
+    // Start the core reset also in each core cycle of the write's own transfer
+    if (kind == 0) begin
+      for (int offset = 0; offset < WRITE_SWEEP_CYCLES; offset++) begin
+        drain_bus();
+        @(fab_sample);
+        push(make_write(word, OKAY, 16), tag);
+        wait_core_cycles(offset);
+        core_reset_pulse(16, 1'b0, 64'd0);
+        check_after_core_reset(offset, word);
+      end
+      $display("bench: core reset swept over %0d cycles from the write's request", WRITE_SWEEP_CYCLES);
+    end
+  endtask
+
+  task automatic check_after_core_reset(int offset, logic [63:0] word);
+    logic [63:0] value;
+    wait_fab_cycles(24);
+    read_okay(ADDRESS_STATUS, value);
+    if (value !== 64'd0)
+      fail($sformatf("core reset at offset %0d: STATUS %s, expected zero", offset, status_text(value)));
+    read_okay(ADDRESS_REJECT, value);
+    if (value !== 64'd0)
+      fail($sformatf("core reset at offset %0d: REJECT %h, expected zero", offset, value));
+    write_retry(word);
+    wait_done((64'd2 << 48) | (64'd2 << 16), {64{1'b1}}, 64'd0, {64{1'b1}});
   endtask
 
   task automatic command_scan_reset();
@@ -1484,14 +1518,18 @@ module aucilla_tst_tb;
     $display("bench: armed and full, %0d of 4 filler writes ended in ERROR, %0d after waiting", errors_seen, waited);
   endtask
 
-  // Reswap run
-  // The bench writes this run's requests and tables itself. Each configuration
-  // is added in four rounds of one branch on every input port, and first fit
-  // places round r at internal slot r on both of its ports, so internal slots
-  // 4 and up stay empty.
+  // Reswap sequence
+  // The swap run ends with this sequence, whose requests and tables the bench
+  // writes itself. Each configuration is added in four rounds of one branch on
+  // every input port, and first fit places round r at internal slot r on both
+  // of its ports, so internal slots 4 and up stay empty. Its tables sit above
+  // those of the swap script, which stay in use until the first swap here.
   localparam bit [31:0] REQUEST_NOP = 32'h0000_0000;
   localparam bit [31:0] REQUEST_CLEAR = 32'h3000_0000;
   localparam bit [31:0] REQUEST_SWAP = 32'h4000_0000;
+  localparam bit [31:0] REQUEST_CLEAR_STATUS = 32'h5000_0000;
+  localparam int RESWAP_EMPTY = TABLES - 4;
+  localparam int RESWAP_WATCHDOG_US = 20;
   localparam bit [63:0] STATUS_MASK = 64'hffff_0000_03ff_ff0f;
   int expected_executed;
   int expected_branches;
@@ -1576,30 +1614,45 @@ module aucilla_tst_tb;
   endtask
 
   task automatic run_reswap();
-    expected_executed = 0;
-    expected_branches = 0;
-    expected_swaps = 0;
+    logic [63:0] status;
+    $display("bench: core cycle %0d, reswap sequence", core_cycle);
+    for (int index = 0; index < 512; index++)
+      tables[RESWAP_EMPTY * 512 + index] = 16'd0;
     traffic_mode = TRAFFIC_FULL;
     traffic_ports = 8'hff;
     traffic_percent = 100;
 
+    // Take the counts that the swap script left
+    drain_bus();
+    wait_idle_status(status);
+    expected_executed = int'(status[63:48]);
+    expected_branches = int'(status[25:16]);
+    expected_swaps = int'(status[15:8]);
+
+    // Clear the reject record and swap in an empty configuration
+    write_pair(REQUEST_CLEAR_STATUS, REQUEST_NOP);
+    swap_checked(RESWAP_EMPTY, 1'b1);
+
+    // Let the read side close, as after a reset
+    wait_frames(6);
+
     // Swap in a configuration, then an empty one
-    provision(1, 0);
-    swap_checked(1, 1'b0);
+    provision(RESWAP_EMPTY + 1, 0);
+    swap_checked(RESWAP_EMPTY + 1, 1'b0);
     wait_frames(2);
-    swap_checked(0, 1'b1);
+    swap_checked(RESWAP_EMPTY, 1'b1);
 
     // Let the read side close, then swap in a new configuration
     wait_frames(6);
-    provision(2, 1);
-    swap_checked(2, 1'b0);
+    provision(RESWAP_EMPTY + 2, 1);
+    swap_checked(RESWAP_EMPTY + 2, 1'b0);
     wait_frames(2);
 
     // Empty it at a phase change, then swap in another at the new phase
-    swap_at_restart(0);
+    swap_at_restart(RESWAP_EMPTY);
     wait_frames(6);
-    provision(3, 2);
-    swap_checked(3, 1'b0);
+    provision(RESWAP_EMPTY + 3, 2);
+    swap_checked(RESWAP_EMPTY + 3, 1'b0);
     wait_frames(2);
   endtask
 
@@ -1710,13 +1763,8 @@ module aucilla_tst_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
-    // Give the built-in run a header of its own
-    if (test_name == "reswap") begin
-      script[0] = {COMMAND_HEADER, 8'd0, 16'(SLOTS), 32'd20};
-    end else begin
-      $readmemh({CASES, test_name, ".hex"}, script);
-      $readmemh({CASES, test_name, "_tables.hex"}, tables);
-    end
+    $readmemh({CASES, test_name, ".hex"}, script);
+    $readmemh({CASES, test_name, "_tables.hex"}, tables);
     if (test_name == "multicast") begin
       $readmemh({CASES, "multicast_ingress.hex"}, vector_in);
       $readmemh({CASES, "multicast_egress.hex"}, vector_out);
@@ -1728,6 +1776,10 @@ module aucilla_tst_tb;
       wait (1'b0);
     end
     watchdog_us = int'(header[31:0]);
+
+    // Extend the watchdog over the reswap sequence
+    if (test_name == "swap")
+      watchdog_us += RESWAP_WATCHDOG_US;
     $display("bench: run %s, SLOTS %0d, core period %.3f ns, fabric period %.1f ns", test_name, SLOTS,
              core_period, FAB_PERIOD);
 
@@ -1744,10 +1796,9 @@ module aucilla_tst_tb;
     wait_fab_cycles(12);
     $display("bench: out of reset at core cycle %0d", core_cycle);
 
-    if (test_name == "reswap")
+    run_script();
+    if (test_name == "swap")
       run_reswap();
-    else
-      run_script();
     drain_frames();
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin

@@ -3,8 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/tb/slots48
-runs="${TB_SLOTS48_RUNS:-workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle reswap}"
+build="${TB_BUILD:-build/tb}/slots48"
+runs="${TB_SLOTS48_RUNS:-workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle}"
 mkdir -p "$build"
 
 # Build the bench with the design at SLOTS = 48
