@@ -71,8 +71,12 @@ place: synth floorplan-tcl
 cts: place
 	$(ORFS) cts
 
+# Detailed route ends in the routed-block hold repair, which loads all three sign-off corners
+ROUTE_CORNERS := slow typical fast
+
 route: cts
-	$(ORFS) route
+	$(ORFS) grt
+	$(ORFS) route CORNERS="$(ROUTE_CORNERS)"
 
 finish: route
 	$(ORFS) finish

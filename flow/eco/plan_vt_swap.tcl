@@ -1,14 +1,7 @@
 # SLVT swap plan
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(SWAP_PLAN_DB)] 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-
-# Extract the routed block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
+source [file join [file dirname [info script]] extract_routed.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 # Swap here and write the list for the routing process
 source [file join [file dirname [info script]] vt_swap.tcl]
@@ -18,3 +11,4 @@ dict for {name master} $swaps {
   puts $plan [list swap_cell $name $master]
 }
 close $plan
+report_slack_by_corner "after the swap"
