@@ -94,17 +94,32 @@ report-hold-buffers: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 	  HOLD_DB=$(RESULTS)/$$stage.odb $(OPENROAD) $(FLOW_DIR)/reports/hold_buffers.tcl | tee $(REPORTS)/$${stage}_hold_buffers.log; \
 	done
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
-HANDOFF_DIR := $(PROJECT_ROOT)/build/handoff
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs, then their read-back
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_VIEWS = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl LOG_DIR=$(HANDOFF_DIR)/logs \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(PROJECT_ROOT)/constraints/func.sdc FLOW_SCAN_FREE=0
+READBACK = taskset -c $(CPU_SET) openroad -python -no_splash -exit $(FLOW_DIR)/handoff/readback.py \
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --pins $(FLOW_DIR)/floorplan/pins.tcl
+
+.PHONY: handoff-views test-handoff-readback
 
 handoff: finish
-	mkdir -p $(HANDOFF_DIR)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=$(VARIANT) handoff-views
+
+# The views of an existing routed block, without rebuilding it
+handoff-views:
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/aucilla_tst.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/aucilla_tst.spef
 	cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/scan_shift.sdc $(HANDOFF_DIR)/
+	$(READBACK) --views $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/logs/readback.log
 	ls -l $(HANDOFF_DIR)
+
+# Read-back of a broken copy of the views, which must fail
+test-handoff-readback:
+	$(FLOW_DIR)/handoff/test_readback.sh $(HANDOFF_DIR) $(HANDOFF_DIR)/broken "$(READBACK)"
 
 # Continuous integration, RTL to global placement
 ci-place:
