@@ -93,8 +93,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
 # Routed-block ECO
-# Run 014's flow read a hold miss of 5.9 ps at the slow corner where sign-off read 0.24 ps, so a margin of 8 ps
-# leaves room for the rerouted nets.
+# Run 014's flow read a hold miss of 5.9 ps at the slow corner where sign-off read 0.24 ps, so the hold swaps,
+# and the buffers where swaps fall short, aim 8 ps above zero.
 export ECO_HOLD_MARGIN = 8
 # Sign-off allows 60 ps of clock-pin slew at the typical corner, and run 014's slow corner read 11% more than it.
 export ECO_CLOCK_SLEW_LIMIT = 55

@@ -1,75 +1,144 @@
-# Threshold-voltage swap on failing paths
+# Threshold-voltage swaps on the routed block
+
+# Every flavor of an ASAP7 cell has the same layout, so these swaps leave the routed wires valid. Slacks from
+# find_timing_paths and get_property are in the library's unit (ps), and sta::worst_slack_cmd in seconds.
 
 proc worst_slack_ps { min_max } {
   return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
 }
 
-# Swap the combinational cells of each path below the setup margin to their SLVT twins, round by round, and
-# return the new master of each swapped cell.
-# A cell whose pins keep less than the hold margin stays as it is, because a faster cell shortens the hold
-# paths through it too.
-proc swap_failing_paths { setup_margin_ps hold_margin_ps } {
-  set db [ord::get_db]
+# Collect the data pins of the paths below a slack, up to the first pin on a clock net
+# A timing query after a swap invalidates the paths found, so the pins are collected first.
+proc path_pins { delay slack_ps } {
   set block [ord::get_db_block]
-  set swaps [dict create]
-  puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps before the swap"
-
-  for {set round 1} {$round <= 10} {incr round} {
-    # Collect the data pins first, because a timing query after a swap invalidates the paths found
-    # A path lists its pins from the endpoint back to the clock source, so the walk stops at the first pin on
-    # a clock net, and the tree keeps its cells.
-    set pin_names {}
-    foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_margin_ps * 1e-12}] \
-                    -group_path_count 2000 -endpoint_path_count 1] {
-      foreach pin [[$path path] pins] {
-        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set pin_names {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $slack_ps -group_path_count 2000 \
+                  -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if { $sta_net ne "" && $sta_net ne "NULL" } {
+        set net [$block findNet [get_full_name $sta_net]]
         if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
           break
         }
-        lappend pin_names [get_full_name $pin]
       }
+      lappend pin_names [get_full_name $pin]
     }
+  }
+  return [lsort -unique $pin_names]
+}
 
-    # Find the cells that have a faster twin and hold slack to spare
-    set cells [dict create]
-    foreach pin_name [lsort -unique $pin_names] {
-      set pin [get_pins -quiet $pin_name]
-      if { $pin == "" } {
-        continue
-      }
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
-      set hold_slack [get_property $pin slack_min]
-      if { ![dict exists $cells $inst_name] || $hold_slack < [dict get $cells $inst_name] } {
-        dict set cells $inst_name $hold_slack
-      }
+# Worst slack of the other kind at each cell of the given pins
+proc cell_slacks { pin_names property } {
+  set cells [dict create]
+  foreach pin_name $pin_names {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" || $pin eq "NULL" } {
+      continue
     }
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" || $cell eq "NULL" } {
+      continue
+    }
+    set inst_name [get_full_name $cell]
+    set slack [get_property $pin $property]
+    if { $slack eq "" } {
+      continue
+    }
+    if { ![dict exists $cells $inst_name] || $slack < [dict get $cells $inst_name] } {
+      dict set cells $inst_name $slack
+    }
+  }
+  return $cells
+}
+
+# Swap the combinational cells of the paths below a slack to another flavor, round by round
+# A cell is swapped only where its slack of the other kind stays above the guard. The flavors list runs from
+# the fastest to the slowest, and step is -1 to speed a path up or +1 to slow it down.
+proc swap_paths { delay slack_ps guard_ps step label } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set flavors {SL L R}
+  set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
+  set swaps [dict create]
+  for {set round 1} {$round <= 10} {incr round} {
     set swapped 0
-    dict for {inst_name hold_slack} $cells {
+    dict for {inst_name slack} [cell_slacks [path_pins $delay $slack_ps] $other] {
       set inst [$block findInst $inst_name]
-      if { $inst == "NULL" || $hold_slack < $hold_margin_ps * 1e-12 } {
+      if { $inst == "NULL" || $slack < $guard_ps } {
         continue
       }
       set name [[$inst getMaster] getName]
-      if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] } {
+      if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavor] } {
         continue
       }
-      if { ![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin_name] } {
+      set index [expr {[lsearch $flavors $flavor] + $step}]
+      if { $index < 0 || $index >= [llength $flavors] } {
         continue
       }
-      set twin [$db findMaster $twin_name]
+      set twin [$db findMaster ${base}_ASAP7_75t_[lindex $flavors $index]]
       if { $twin == "NULL" } {
         continue
       }
       $inst swapMaster $twin
-      dict set swaps [$inst getName] $twin_name
+      dict set swaps [$inst getName] [$twin getName]
       incr swapped
     }
-    puts "eco: round $round swapped $swapped cells, setup [format %.1f [worst_slack_ps max]] ps"
+    puts "eco: $label round $round swapped $swapped cells, setup [format %.1f [worst_slack_ps max]] ps,\
+      hold [format %.1f [worst_slack_ps min]] ps"
     if { $swapped == 0 } {
       break
     }
   }
-  puts "eco: [dict size $swaps] cells swapped to SLVT"
-  puts "eco: setup [format %.1f [worst_slack_ps max]] ps, hold [format %.1f [worst_slack_ps min]] ps after the swap"
   return $swaps
+}
+
+# Swap the drivers of clock pins slower than the limit to their SLVT twins
+proc sharpen_clock_leaves { limit_ps } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $limit_ps } {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if { ![dict exists $drivers $name] || [dict get $drivers $name] < $slew } {
+        dict set drivers $name $slew
+      }
+    }
+  }
+  set swaps [dict create]
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if { ![regsub {^(BUF[^_]*_ASAP7_75t)_(L|R)$} $master {\1_SL} twin_name] } {
+      puts "eco: clock driver $name ($master) left as it is, worst pin slew [format %.1f $slew] ps"
+      continue
+    }
+    $inst swapMaster [$db findMaster $twin_name]
+    dict set swaps $name $twin_name
+    puts [format "eco: clock driver %s %s to %s, worst pin slew %.1f ps" $name $master $twin_name $slew]
+  }
+  return $swaps
+}
+
+# Worst setup and hold slack at each loaded corner
+proc report_slack_by_corner { label } {
+  foreach corner $::env(CORNERS) {
+    set line [format "eco: %-7s" $corner]
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+        }
+      }
+      append line [format " %s %7.1f ps" $check $worst]
+    }
+    puts "$line $label"
+  }
 }
