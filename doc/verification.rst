@@ -297,8 +297,8 @@ Mutants
 -------
 
 The sign-off's mutant check runs the twelve bench runs against mutated copies
-of the RTL. The last run of the check (default seed, commit ``056b837``, with
-the reswap sequence as a run of its own) gave these counts.
+of the RTL. The last run of the check (default seed, bench of commit
+``582e60c``, RTL of commit ``056b837``) gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -307,14 +307,24 @@ the reswap sequence as a run of its own) gave these counts.
      - Caught
      - Needed
      - Proved equivalent and replaced
+     - Set aside by the check
    * - All modules
-     - 26 of 30
+     - 27 of 30
      - 26
+     - 1
      - 1
    * - Control logic
      - 16 of 20
      - 14
      - 1
+     - 0
+
+The mutant that inverts the clock of the status capture gate survived the
+runs before the AHB outputs were checked to move only with ``fab_clk`` or
+``fab_rst_n``. It is caught now. The check set one survivor aside rather than
+proving it (``rtl/tst_status_sync.sv:87``, bit 133 of ``status_out_q``
+inverted on the input that holds it while the capture gate is closed), under
+its own rules for changes that no output uses.
 
 The survivors below change no output that the interface defines, as the
 documents and the RTL show, so no test can catch them. Each is named as in
@@ -327,12 +337,6 @@ documents and the RTL show, so no test can catch them. Each is named as in
    * - Place
      - Change
      - Why no output changes
-   * - ``rtl/tst_clock_gate.sv:10``
-     - the clock of the status capture gate inverted, so the capture
-       registers load on the falling edge of ``fab_clk``
-     - The status copy is captured half a cycle earlier. The interface gives
-       the copy no exact age, and the AHB read data register still samples it
-       on the rising edge.
    * - ``rtl/tst_conn_mem.sv:158``
      - ``u_conn_mem.wdata_b[175]`` inverted, bit 7 of lane 5 of the
        egress-address word
