@@ -146,6 +146,24 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - VSS drop 1.51%
+   * - `015 <015_hold_cells_at_the_tree.rst>`_
+     - as 014, placed database of run 014
+     - clock tree only, two variants
+     - +20.3 before the hold repair
+     - 0
+     - 3,732 hold cells (``HB4xp67``) against 8,342 buffers
+     -
+     -
+     - 9,693 cells after the tree
+   * - `016 <016_routed_hold_eco.rst>`_
+     - as 014, routed database of run 014
+     - routed-block ECO, no sign-off
+     - +7.0 (after the swaps)
+     - 0
+     - +7.8 at SS, +0.2 at FF (flow's extraction)
+     -
+     - 311 after one pass of the incremental reroute, stopped
+     - 27 swaps, no wire moved
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
