@@ -121,6 +121,10 @@ handoff-views:
 test-handoff-readback:
 	$(FLOW_DIR)/handoff/test_readback.sh $(HANDOFF_DIR) $(HANDOFF_DIR)/broken "$(READBACK)"
 
+# Any target of the OpenROAD-flow-scripts makefile, with the project's settings
+orfs-%:
+	$(ORFS) $*
+
 # Continuous integration, RTL to global placement
 ci-place:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=ci ci-place-run
