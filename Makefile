@@ -5,7 +5,7 @@ DESIGN := aucilla_tst
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF ?= signoff
 
-.PHONY: all lint bench model model-test vectors slots48 four-state flow place ci ci-signoff ci-early signoff signoff-run \
+.PHONY: all lint bench model model-packages model-test vectors slots48 four-state flow place ci ci-signoff ci-early signoff signoff-run \
 	own-checks test-own-checks clean
 
 all: place
@@ -15,8 +15,17 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) $$(cat rtl/READY) sim/macros/*.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Protocol models, outside CI
-model:
+model: model-packages
 	$(MAKE) -C model/murphi all
+
+# Install the model checker and a C compiler where they are missing, as .ci/run installs its packages
+model-packages:
+	@if command -v rumur > /dev/null && command -v cc > /dev/null; then \
+	  echo "model: rumur and cc found"; \
+	else \
+	  echo "model: installing rumur and gcc"; \
+	  export DEBIAN_FRONTEND=noninteractive; apt-get update -qq && apt-get install -y -qq rumur gcc > /dev/null; \
+	fi
 
 # Testbench and model targets
 include tests/tests.mk
