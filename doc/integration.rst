@@ -13,10 +13,10 @@ interface document. These notes give what you need to place, clock, power,
 time and test it on your chip.
 
 Each measured figure below sits in a table with its source. Most come from
-run 014, the routed block of the clock-gated RTL built with the flow files of
-commit ``13ce225``, and from the development views written from it. Run 014's
-sign-off ran in part, and the block is not signed off yet. The release run's
-figures will replace these in the same tables.
+run 017, the complete sign-off of commit ``c991dfb`` (SIGNOFF PASS), and from
+the views that ``make handoff-views`` wrote from its routed block. Rows that
+still name run 014 were not measured again. The release run's figures will
+replace these in the same tables.
 
 Pin map
 -------
@@ -191,29 +191,29 @@ the earliest and latest arrival as clock-tree path arcs.
      - Source
    * - ``core_clk``
      - SS
-     - 344.9 ps
+     - 346.4 ps
      - 317.0 to 391.8 ps
-     - run 014, hand-off views
+     - run 017, hand-off views (sinks: run 014)
    * - ``core_clk``
      - FF
-     - 207.8 ps
+     - 208.9 ps
      - 189.4 to 233.7 ps
-     - run 014, hand-off views
+     - run 017, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - SS
-     - 188.5 ps
+     - 188.3 ps
      - 172.8 to 196.8 ps
-     - run 014, hand-off views
+     - run 017, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - FF
-     - 112.7 ps
+     - 112.5 ps
      - 102.7 to 119.3 ps
-     - run 014, hand-off views
+     - run 017, hand-off views (sinks: run 014)
    * - ``core_clk`` port registers, distance from the mean
      - SS
-     - 26.3 ps (sign-off limit 45.5 ps)
+     - 32.0 ps (sign-off limit 45.5 ps)
      -
-     - run 014, sign-off ``clocks``
+     - run 017, sign-off ``clocks``
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
@@ -319,27 +319,27 @@ and a clock-to-output arc has it taken off.
    * - ``ing_*``
      - 410 ps input delay
      - 499 ps setup
-     - 378.0 ps
-     - ``ing_valid[7]``
-     - run 014, hand-off views
+     - 360.9 ps
+     - ``ing_valid[4]``
+     - run 017, hand-off views
    * - ``egr_*``
      - 365 ps output delay
      - 544 ps clock to output
-     - 283.9 ps at 5 fF
+     - 261.2 ps at 5 fF
      - ``egr_sof``
-     - run 014, hand-off views
+     - run 017, hand-off views
    * - AHB-Lite inputs
      - 1,250 ps input delay
      - 1,250 ps setup
-     - 554.0 ps
+     - 541.6 ps
      - ``ahb_haddr[3]``
-     - run 014, hand-off views
+     - run 017, hand-off views
    * - AHB-Lite outputs
      - 1,250 ps output delay
      - 1,250 ps clock to output
-     - 430.6 ps at 10 fF
+     - 436.6 ps at 10 fF
      - ``ahb_hresp``
-     - run 014, hand-off views
+     - run 017, hand-off views
 
 The block leaves part of each share unused. If your side needs more than its
 budget, time the path with the Liberty models rather than with the budget.
@@ -372,21 +372,21 @@ your reset controller.
      - FF
      - Source
    * - to ``ahb_hresp``
-     - 366.2 ps
-     - 190.3 ps
-     - run 014, hand-off views
+     - 444.6 ps
+     - 221.3 ps
+     - run 017, hand-off views
    * - to ``ahb_hreadyout``
-     - 317.5 ps
-     - 164.2 ps
-     - run 014, hand-off views
+     - 389.0 ps
+     - 195.1 ps
+     - run 017, hand-off views
    * - to ``ahb_hrdata[63:0]``
-     - 240.0 to 377.5 ps
-     - 115.0 to 195.5 ps
-     - run 014, hand-off views
+     - 317.9 to 455.8 ps
+     - 148.6 to 230.4 ps
+     - run 017, hand-off views
    * - Worst path with 500 ps in and 1,250 ps out
-     - 2,127.5 ps of the 2,500 ps cycle
+     - 2,205.8 ps of the 2,500 ps cycle
      -
-     - run 014, hand-off views
+     - run 017, hand-off views
 
 The block's constraints take ``fab_rst_n`` as the output of a register in the
 AHB system's reset controller, 500 ps after the mean ``fab_clk`` arrival, and
@@ -479,11 +479,11 @@ drop figure here is an estimate.
      - 145.6 mW
      - run 014, sign-off ``power``
    * - Standard cells
-     - 19.8 mW
-     - run 014, sign-off ``power``
+     - 18.9 mW
+     - run 017, sign-off ``power``
    * - Block, on the workload at TT
-     - 165.5 mW
-     - run 014, sign-off ``power``
+     - 164.5 mW
+     - run 017, sign-off ``power``
    * - Standard cells with the ports idle, routed block
      - not measured yet
      -
@@ -497,15 +497,15 @@ drop figure here is an estimate.
      - Left of 2% for your grid
      - Source
    * - VSS
-     - 1.51% (10.6 mV)
+     - 1.514% (10.6 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.3 um
      - 0.49% (3.4 mV)
-     - run 014, sign-off ``ir``
+     - run 017, sign-off ``ir``
    * - VDD
-     - 1.34% (9.36 mV)
+     - 1.337% (9.36 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.6 um
      - 0.66% (4.6 mV)
-     - run 014, sign-off ``ir``
+     - run 017, sign-off ``ir``
 
 The specification's limit of 2% per rail applies to the block with ideal
 supplies at its pins. On the chip the drop of your grid up to the block's M9
@@ -592,16 +592,12 @@ the last flip-flop of its chain in functional mode too.
        ``core_clk`` chain)
      - run 011
    * - The same on the netlist of the clock-gated RTL
-     - not run yet
-     -
+     - pass
+     - run 017, ``make scan-shift``
    * - Hold at SS from the scan inputs, both modes
-     - one miss of 0.24 ps, ``scan_in[3]`` into the scan input of a
-       frame-timing register
-     - run 014, sign-off ``slack``
-   * - The same after the flow's routed-block threshold swaps
-     - not measured yet by the sign-off (the flow read +7.8 ps of hold at SS
-       on the whole block)
-     - run 016
+     - +21.5 ps, ``scan_in[3]`` into the scan input of a frame-timing
+       register, which is also the worst hold path of the block at SS
+     - run 017, sign-off ``slack``
 
 Hand-off views
 --------------
@@ -645,14 +641,13 @@ implementation flow guide.
 
 The target ends with a read-back of the abstract and both models against the
 netlist, the floorplan and the port budgets, which prints each figure that it
-compares and ends with ``readback: PASS``. The views of run 014 passed it.
+compares and ends with ``readback: PASS``. The views of run 017 passed it.
 
 What the block does not provide
 -------------------------------
 
-* Signed-off views. The views of run 014 are development views, and the
-  open items stand in the sign-off pending list until a complete run clears
-  them.
+* Released views. The views of run 017 come from a signed-off block, but
+  they are not committed or compared by the sign-off until the release run.
 * A typical-corner Liberty model, and any timing model of the scan shift mode.
   Time the shift on the netlist with its SPEF and the shift constraints.
 * Clock generation, clock switching for test, and a release synchronizer on

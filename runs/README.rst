@@ -164,11 +164,20 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      -
      - 311 after one pass of the incremental reroute, stopped
      - 27 swaps, no wire moved
+   * - `017 <017_closure_signoff.rst>`_
+     - RTL of commit ``056b837``, files of commit ``c991dfb``
+     - GDS, complete sign-off (SIGNOFF PASS)
+     - +14.5 (after the swaps)
+     - 0
+     - +21.5 at SS, +5.8 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,475 cells and 6,661 macros, 50.4%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 011, reduced by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 017, reduced by
 ``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.

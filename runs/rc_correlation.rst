@@ -1,7 +1,7 @@
 RC correlation
 ==============
 
-Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 011, built from the files of commit ``e89b815``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py`` writes into the flow's platform copy.
+Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 017, built from the files of commit ``c991dfb``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py`` writes into the flow's platform copy.
 
 Routed block ``build/flow/results/asap7/aucilla_tst/base/6_final.odb``, extracted parasitics ``build/metrics/rc/6_final_rcx.spef``, layer values ``build/flow/platform/asap7/setRC.tcl``.
 Each layer takes the nets that have at least 90% of their wire on it and 10 um of wire in all.
@@ -24,62 +24,62 @@ A layer passes within 5% in capacitance and 10% in resistance.
      - R error
      - Result
    * - M2
-     - 54
-     - 848
+     - 41
+     - 709
      - 0.1760
-     - 0.1697
-     - -3.6%
+     - 0.1717
+     - -2.5%
      - 30.33
-     - 30.02
-     - -1.0%
+     - 30.00
+     - -1.1%
      - pass
    * - M3
-     - 924
-     - 18365
+     - 919
+     - 19757
      - 0.1600
-     - 0.1608
-     - +0.5%
+     - 0.1594
+     - -0.4%
      - 31.10
-     - 31.47
+     - 31.46
      - +1.2%
      - pass
    * - M4
-     - 394
-     - 9786
+     - 327
+     - 8930
      - 0.1828
-     - 0.1821
-     - -0.4%
+     - 0.1807
+     - -1.1%
      - 18.02
-     - 18.16
-     - +0.8%
+     - 18.15
+     - +0.7%
      - pass
    * - M5
-     - 501
-     - 15493
+     - 486
+     - 15879
      - 0.1558
-     - 0.1586
-     - +1.8%
+     - 0.1539
+     - -1.2%
      - 18.94
-     - 19.10
+     - 19.09
      - +0.8%
      - pass
    * - M6
-     - 359
-     - 7290
+     - 371
+     - 9124
      - 0.1713
-     - 0.1689
-     - -1.4%
+     - 0.1674
+     - -2.3%
      - 11.92
-     - 12.03
-     - +1.0%
+     - 12.01
+     - +0.7%
      - pass
    * - M7
-     - 23
-     - 695
+     - 11
+     - 547
      - 0.1816
-     - 0.1775
-     - -2.3%
+     - 0.1541
+     - -15.1%
      - 12.60
-     - 12.66
-     - +0.4%
-     - pass
+     - 12.61
+     - +0.1%
+     - FAIL
