@@ -50,7 +50,7 @@ ci: model-test vectors four-state ci-signoff ci-early
 # Whole sign-off from RTL: the flow to GDS, the sign-off command, then the project's own checks
 OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation idle-power
 
-signoff: finish
+signoff: handoff
 	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

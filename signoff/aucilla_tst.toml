@@ -133,3 +133,16 @@ fails = "bench:run/test=remove"
 [[fault]]
 patch = "tests/faults/held_slot_late.patch"
 fails = "bench:run/test=swap"
+
+# Hand-off views of the signed-off block, written by make handoff
+[[rebuilt]]
+committed = "handoff/aucilla_tst.lef"
+built = "build/handoff/aucilla_tst.lef"
+
+[[rebuilt]]
+committed = "handoff/aucilla_tst_slow.lib"
+built = "build/handoff/aucilla_tst_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/aucilla_tst_fast.lib"
+built = "build/handoff/aucilla_tst_fast.lib"
