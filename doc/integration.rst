@@ -646,8 +646,10 @@ compares and ends with ``readback: PASS``. The views of run 017 passed it.
 What the block does not provide
 -------------------------------
 
-* Released views. The views of run 017 come from a signed-off block, but
-  they are not committed or compared by the sign-off until the release run.
+* Released views. The LEF and Liberty files in ``handoff/`` are those of run
+  017's signed-off block. The sign-off compares them with a rebuilt block
+  (its ``rebuilt`` check) only from the next complete run on, and release 1.0
+  has not been made.
 * A typical-corner Liberty model, and any timing model of the scan shift mode.
   Time the shift on the netlist with its SPEF and the shift constraints.
 * Clock generation, clock switching for test, and a release synchronizer on

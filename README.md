@@ -13,86 +13,80 @@ together. The block is one flat level, `aucilla_tst`, with 22 macros and about
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of run 011: the ingress wall on the west,
+The picture shows the routed block of run 017: the ingress wall on the west,
 the egress wall on the east, each with its port logic in the channel between
 two columns of register files, the connection-memory pairs at the foot of the
 walls and in the centre, and path assignment in the middle and the south.
 
 ## Status
 
-The block is **not signed off**. Run 011 was a complete `make signoff` from a
-clean checkout of commit `e89b815`, which carries the frozen RTL: RTL to GDS on
-twelve cores in 2 h 29 min, the whole sign-off in both modes at the slow,
-typical and fast corners, and every own check. Routing, drc, lvs, timing,
-clocks, slew, scan, equivalence, the RTL comparison, gate-level simulation,
-crossings, coverage, mutants and the lock comparison pass. Its verdict was
-SIGNOFF FAIL only because four pending rows had nothing left to excuse; with
-them removed, the VSS drop (2.005% against 2%) is the one failing sign-off
-item, and it is pending. Two own checks fail: the global-route stage margin
-and idle power.
+The block is **signed off**. Run 017 was a complete `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout, whose results are those of
+commit `c991dfb`: RTL to GDS on twelve cores in 2 h 43 min, then the whole
+sign-off in both modes at the slow, typical and fast corners, which ended in
+**SIGNOFF PASS** (29 checks passed, none pending). The RTL is that of commit
+`056b837`, the frozen RTL with the clock gates added for idle power (see the
+specification, section RTL freeze).
 
-Each open item has a fix committed after run 011 and measured only in part:
-M5 power straps at the kit's 0.216 um width (VSS 1.52% on run 009's block
-gridded again, run 012), clock gates on the FIFO, status and request
-registers with a held enable-read slot (idle 1.94 mW, 8.8% of full load, at
-the clock-tree stage, run 013; a post-freeze RTL change whose reason is the
-failing idle-power report), and a global-route margin of 40 ps taken from run
-011's losses. Run 014 routed the gated RTL with the wider straps: routing,
-drc, lvs and the drop (VSS 1.51%) pass there, setup is +3.7 ps, and one scan
-input misses hold at SS by 0.24 ps (sign-off in part). No complete run has
-carried these fixes yet. The figures below come from
-run 011 unless the table says otherwise. The RTL was frozen at commit `e7a1104`
-(see the specification, section RTL freeze). Every open item is in
-`signoff/pending`.
+Two of the project's own checks fail in run 017 and stand in
+`signoff/pending` as the project's own rows: the stage setup margins at
+placement and at global route, and the M7 capacitance of the RC correlation.
+IDLE_ROW
+Release 1.0 has not been made. The figures below come from run 017 unless the
+table says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +3.9 ps at SS after the SLVT swap, +155 ps at TT, +219 ps at FF, extracted parasitics | run 011, sign-off `slack` |
-| Hold, uncertainty 8 ps | no violation, also at FF | +20.8 ps at SS, +13.7 ps at TT, +1.4 ps at FF, both modes | run 011, sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 37.8 ps at SS, 28.2 ps at TT, 23.5 ps at FF (core_clk) | run 011, sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 45.6 ps | run 011, sign-off `clocks` |
-| Data slew | 320 ps | none over (300 ps at SS, 308 ps at FF) | run 011, sign-off `electrical` |
-| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 011, sign-off `routing` |
-| IR drop | 2% per rail | 2.005% on VSS (open), 1.857% on VDD; 1.51% and 1.34% with the wider M5 straps | run 011, sign-off `ir`; run 014 |
-| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's (71 of 352 windows), no wire missing from the GDS, no open or short | run 011, sign-off `drc`, `lvs` |
-| Power | | 167.3 mW on the workload at TT, of which 145.6 mW macro estimates and 21.6 mW standard cells | run 011, sign-off `power` |
-| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | bench `test=workload` |
-| Latency, pin to pin | at most 395 cycles | 387 cycles | bench `test=workload` |
-| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | bench `test=workload` |
-| Size | about 48,000 cells planned | 65,144 cells synthesized, 72,977 standard cells placed and routed; planned size corrected in the specification | run 011, sign-off `size`, `placement` |
-| Outline and utilization | 1.4 to 1, 50% | 154 x 216 um (1.403 to 1), 47.8% placed, 51.1% routed | run 011, `make outline`, sign-off |
-| SLVT share | at most 32% of instances | 4.41% of standard cells | run 011, `make slvt` |
-| Scan | 16 chains, no clock mixing | 16 chains flush on the final netlist | run 011, `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.23% over 160 ps, tree 0.66% over 60 ps, global route 1.93% over 25 ps (open; margin now 40 ps) | run 011, `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | every layer from M2 to M7 within 3.6% in C and 1.2% in R | run 011, `make rc-correlation` |
-| Idle power | at most 15% of full load, standard cells | 4.78 mW against 21.64 mW, 22.08% (open); 1.94 mW with the clock gates at the tree stage | run 011, `make idle-power`; run 013 |
-| Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 011, sign-off `gatesim` |
-| Equivalence | final equals synthesized, and matches the RTL | both pass (the RTL comparison rests on random cycles for 16 of 10,675 register next states) | run 011, sign-off `equiv`, `rtl` |
-| Bench | passes on the RTL | 13 runs pass (16 of 16 sign-off items) | `signoff run --only lock,design,bench,coverage,mutants`, commit `056b837` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 011, sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20, on the frozen and on the gated RTL | run 011; `signoff run --only ... mutants`, commit `056b837` |
+| Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +14.5 ps at SS after the swaps, +176.2 ps at TT, +239.1 ps at FF, extracted parasitics | run 017, sign-off `slack` |
+| Hold, uncertainty 8 ps | no violation, also at FF | +21.5 ps at SS, +18.2 ps at TT, +5.8 ps at FF, both modes | run 017, sign-off `slack` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 32.0 ps at SS, 23.2 ps at TT, 18.6 ps at FF (core_clk) | run 017, sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 50.9 ps | run 017, sign-off `clocks` |
+| Data slew | 320 ps | none over (302 ps at SS) | run 017, sign-off `electrical` |
+| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 017, sign-off `routing` |
+| IR drop | 2% per rail | 1.514% on VSS, 1.337% on VDD | run 017, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's (71 of 352 windows), no wire missing from the GDS, no open or short | run 017, sign-off `drc`, `lvs` |
+| Power | | 164.5 mW on the workload at TT, of which 145.7 mW macro estimates and 18.9 mW standard cells | run 017, sign-off `power` |
+| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | run 017, bench `test=workload` |
+| Latency, pin to pin | at most 395 cycles | 387 cycles | run 017, bench `test=workload` |
+| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | run 017, bench `test=workload` |
+| Size | about 48,000 cells planned | 64,956 cells synthesized, 68,013 standard cells placed and routed; planned size corrected in the specification | run 017, sign-off `size`, `placement` |
+| Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 50.4% routed | run 017, `make outline`, sign-off `goals` |
+| SLVT share | at most 32% of instances | 4.53% of standard cells | run 017, `make slvt` |
+| Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 017, `make scan-shift` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 1.78% over 160 ps (open), tree 0.44% over 60 ps, global route 3.63% over 40 ps (open) | run 017, `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | M2 to M6 within 2.5% in C, every layer within 1.2% in R; M7 C -15.1% on 11 nets (open) | run 017, `make rc-correlation` |
+| Idle power | at most 15% of full load, standard cells | IDLE_CELL | run 017, `make idle-power` |
+| Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 017, sign-off `gatesim` |
+| Equivalence | final equals synthesized, and matches the RTL | both pass | run 017, sign-off `equiv`, `rtl` |
+| Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 017, sign-off `bench` |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 017, sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | run 017, sign-off `mutants` |
+| Planted faults | each review hazard caught | 6 of 6 | run 017, sign-off `faults` |
+| Hand-off views | read back against the design | pass (worst ingress setup 360.9 of 499 ps) | run 017, `make handoff-views` |
 | Protocol models | run clean | both pass, 6.0 and 3.8 million states | `make model` |
 
 ## What is closed and open
 
-Closed: the specification and interface documents, the design review table,
-the Murphi models of the swap and replay protocol, the full RTL at
-`SLOTS` = 64 (frozen), the reference model, the self-checking bench with its
-`SLOTS` = 48 run and the four-state reset simulation, the constraints of both
-modes, the technology set-up, synthesis with scan flops, the floorplan, the
-power grid, placement with buffered scan ports, scan chains, the clock tree
-with its own macro and root buffers, routing, the SLVT swap after routing in
-a process of its own, fill and GDS, CI with coverage and mutants, the hand-off
-view target, the project's own checks (scan shift, four-state, SLVT share,
-outline, stage margins, RC correlation, idle power), each seen to fail on a
-bad input, and complete `make signoff` runs from a clean checkout (runs 009
-and 011). Routing, drc, lvs, data slew and RC correlation, open after run 009,
-passed in run 011.
+Closed: the specification and interface documents, the design review table
+with a planted fault for each hazard, the Murphi models of the swap and
+replay protocol, the full RTL at `SLOTS` = 64 (frozen, with the clock gates
+of commit `056b837`), the reference model, the self-checking bench with its
+twelve runs, its `SLOTS` = 48 run and the four-state reset simulation, the
+constraints of both modes, the technology set-up, synthesis with scan flops,
+the floorplan, the power grid, placement with buffered scan ports, scan
+chains, the clock tree with its own macro and root buffers and delay cells
+for hold, routing, the routed-block ECO of threshold swaps with hold buffers
+in reserve, fill and GDS, the hand-off views with their read-back, CI with
+coverage and mutants, the project's own checks, each seen to fail on a bad
+input, and a complete `make signoff` from a clean checkout that ends in
+SIGNOFF PASS (run 017).
 
-Open: the items in `signoff/pending` (VSS drop, the global-route stage margin,
-idle power), each with a fix committed after run 011, and a complete run that
-carries those fixes and the gated RTL. `runs/signoff.csv` holds run 011's
-figures for the record check.
+Open: the stage margins at placement and global route and the M7
+capacitance, in `signoff/pending` with their figures and causes; about 2,200
+hold cells on scan inputs, which a chain order by leaf buffer after the tree
+would remove; the committed hand-off views with their `[[rebuilt]]` entries;
+and release 1.0. `runs/signoff.csv` holds run 017's figures for the record
+check.
 
 ## Tools
 
@@ -109,18 +103,17 @@ installs the Debian packages it needs.
 |---|---|
 | `.ci/run` | the test command: installs packages and runs `make ci` |
 | `make ci` | model tests, vectors, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
-| `make bench` | builds the bench with Verilator and runs its thirteen runs |
-| `make model` | runs the Murphi models (about five minutes, outside CI) |
+| `make bench` | builds the bench with Verilator and runs its twelve runs |
+| `make model` | installs rumur and a C compiler where missing, then runs the Murphi models (about five minutes, outside CI) |
 | `make slots48`, `make four-state` | the `SLOTS` = 48 run and the four-state reset simulation |
 | `make place`, `make finish` | the flow from RTL to detailed placement, or to the GDS, in `build/flow` |
 | `make signoff` | the flow to GDS, `signoff run`, then every own check; fails if any of them fails |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff`, then their read-back |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
-The flow from RTL to GDS took 2 h 29 min on twelve cores in run 011 (`make
-signoff THREADS=12 CPU_SET=0-11`), 1 h 34 min of it in detailed route and the
-SLVT swap, with 27.9 GB at its peak, and the sign-off and own checks 42 min
-more.
+The flow from RTL to GDS took 2 h 43 min on twelve cores in run 017 (`make
+signoff THREADS=12 CPU_SET=0-11`), 1 h 50 min of it in detailed route and the
+routed-block ECO, with 28.6 GB at its peak, and the sign-off 37 min more.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
