@@ -78,7 +78,7 @@ Figures
      - 6 of 6 caught
 
 Own checks: scan shift, four-state reset, SLVT share (4.53%) and outline (154 x 216 um, 47.9% placed) pass. The
-stage margins and the RC correlation fail, as below. Idle power is given in the README's table.
+stage margins and the RC correlation fail, as below. Idle power passes: 1.930 mW of idle standard-cell power against 18.872 mW at full load, 10.23% (limit 15%), at TT with the sign-off power check's parasitics.
 
 Hold cells by class
 -------------------

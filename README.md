@@ -31,7 +31,7 @@ specification, section RTL freeze).
 Two of the project's own checks fail in run 017 and stand in
 `signoff/pending` as the project's own rows: the stage setup margins at
 placement and at global route, and the M7 capacitance of the RC correlation.
-IDLE_ROW
+Idle power, open after run 011, now passes (10.23% of full load).
 Release 1.0 has not been made. The figures below come from run 017 unless the
 table says otherwise.
 
@@ -55,7 +55,7 @@ table says otherwise.
 | Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 017, `make scan-shift` |
 | Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 1.78% over 160 ps (open), tree 0.44% over 60 ps, global route 3.63% over 40 ps (open) | run 017, `make stage-margins` |
 | RC correlation | C within 5%, R within 10% per layer | M2 to M6 within 2.5% in C, every layer within 1.2% in R; M7 C -15.1% on 11 nets (open) | run 017, `make rc-correlation` |
-| Idle power | at most 15% of full load, standard cells | IDLE_CELL | run 017, `make idle-power` |
+| Idle power | at most 15% of full load, standard cells | 1.930 mW against 18.872 mW, 10.23% | run 017, `make idle-power` |
 | Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 017, sign-off `gatesim` |
 | Equivalence | final equals synthesized, and matches the RTL | both pass | run 017, sign-off `equiv`, `rtl` |
 | Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 017, sign-off `bench` |
