@@ -20,13 +20,16 @@ walls and in the centre, and path assignment in the middle and the south.
 
 ## Status
 
-The block is **signed off**. Run 017 was a complete `make signoff
+The sign-off command signs the block off. Run 017 was a complete `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout, whose results are those of
 commit `c991dfb`: RTL to GDS on twelve cores in 2 h 43 min, then the whole
 sign-off in both modes at the slow, typical and fast corners, which ended in
-**SIGNOFF PASS** (29 checks passed, none pending). The RTL is that of commit
-`056b837`, the frozen RTL with the clock gates added for idle power (see the
-specification, section RTL freeze).
+**SIGNOFF PASS** (29 checks passed, none pending). Its first sign-off was
+stopped when a pending row for the VSS drop had nothing left to excuse, and
+`make signoff-run` ran again on the same block once the row was gone (see
+run 017's record). The RTL is that of commit `056b837`, the frozen RTL with
+the clock gates added for idle power (see the specification, section RTL
+freeze).
 
 Two of the project's own checks fail in run 017 and stand in
 `signoff/pending` as the project's own rows: the stage setup margins at
@@ -128,3 +131,4 @@ committed files.
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/verification.rst`: the test plan, figures and mutant survivors
 - `runs/README.rst`: the table of runs and a record of each
+- `handoff/`: the LEF and the slow and fast Liberty views of run 017's block, written by `make handoff`
