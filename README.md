@@ -110,7 +110,7 @@ installs the Debian packages it needs.
 | `make model` | installs rumur and a C compiler where missing, then runs the Murphi models (about five minutes, outside CI) |
 | `make slots48`, `make four-state` | the `SLOTS` = 48 run and the four-state reset simulation |
 | `make place`, `make finish` | the flow from RTL to detailed placement, or to the GDS, in `build/flow` |
-| `make signoff` | the flow to GDS, `signoff run`, then every own check; fails if any of them fails |
+| `make signoff` | the flow to GDS, the hand-off views and their read-back, `signoff run`, then every own check; fails if any of them fails |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff`, then their read-back |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
