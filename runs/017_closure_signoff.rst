@@ -147,8 +147,12 @@ write paths then gain the tree's delay cells for the macros' 50 ps hold, and the
 the registers that write them. The write data keeps positive slack at sign-off. Global route fails, with 3.63%
 over 40 ps, and 819 of the 858 are path assignment's register D pins. The example
 ``u_path_assign.enable_output_q[135]`` reads +220.5 ps at the tree, +230.0 ps at global route and +160.1 ps at
-sign-off. Those endpoints keep over 100 ps of slack, and the cause of their loss after global route is not
-found yet. The loss table is in ``runs/stage_margins.rst``.
+sign-off. Those endpoints keep over 100 ps of slack. On that example the worst path is the synchronous reset fan-out
+from ``u_reset_sync.sync_q``. Timed at SS on the global-route database with its estimated parasitics and on the
+final database with the flow's SPEF, its data arrival grew from 973.6 to 1,012.7 ps, and the capture clock through
+the enable gate's branch of ten buffers came 30.3 ps earlier, against 19.0 ps for the launch clock. Global route
+underestimates both the long reset net and the deep gated branch. The loss table is in
+``runs/stage_margins.rst``.
 
 Measured on run 015's tree (``ctsB``) at SS with placement parasitics, the macro clock pins arrive between
 -48.9 and +13.2 ps from the mean register arrival, and the mean arrival of each clock-gate group lies between
