@@ -49,6 +49,10 @@ export CORE_AREA = 1.08 1.08 152.874 214.92
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+# Placement times ideal clocks, so each clock pin gets the latency that the last routed tree gave its group, and
+# each register file's write clock also the hold cells that repair after the tree put ahead of its write inputs.
+# The hook before the tree takes it off again. Table from make -f flow/flow.mk report-tree-latency.
+export PRE_TREE_LATENCY = $(FLOW_DIR)/clock/tree_latency.tsv
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl

@@ -35,7 +35,7 @@ CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
 	report-place image early clean-flow cts route finish handoff report-cts image-routed \
-	report-hold-buffers
+	report-hold-buffers report-tree-latency
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/.generated
@@ -162,3 +162,9 @@ early: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# Clock latency of the routed tree by group, the pre-tree model for the next run
+TREE_RUN ?= the last run
+report-tree-latency: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/reports/tree_latency.tcl RUN_LOG_NAME_STEM=6_tree_latency CORNERS=slow \
+		TREE_LATENCY=$(FLOW_DIR)/clock/tree_latency.tsv TREE_RUN="$(TREE_RUN)"

@@ -1,5 +1,9 @@
 # Before clock tree synthesis
 
+# Take the planned latency off, because the tree is built and timed from here on
+source [file join [file dirname [info script]] .. clock tree_latency.tcl]
+unset_tree_latency
+
 # Estimate clock wires on M5, the layer that carries the tree's trunks
 set_wire_rc -clock -layer M5
 
