@@ -68,6 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # Scan chains by clock
 export SCAN_CHAINS = core_clk 0 13 fab_clk 14 15
 export SCAN_KEEP_GATES ?= 1
+# After the tree, each chain is linked again leaf by leaf, leaves in falling order of clock arrival in 10 ps
+# steps. On run 017's placement this cut the scan-input hold cells from 2,204 to 474.
+export SCAN_ORDER_STEP_PS ?= 10
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl

@@ -49,8 +49,21 @@ source $::env(MODE_SDC)
 # Free the kit's delay cells for hold repair, which otherwise strings plain buffers
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-# Repair setup and hold at both corners, then legalize
+# Link the scan chains again by clock arrival, now that the tree is built
 estimate_parasitics -placement
+if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
+  source [file join [file dirname [info script]] .. scan order_by_clock.tcl]
+  set chains {}
+  foreach { clock first last } $::env(SCAN_CHAINS) {
+    for { set chain $first } { $chain <= $last } { incr chain } {
+      lappend chains $chain
+    }
+  }
+  order_scan_chains $chains $::env(SCAN_ORDER_STEP_PS)
+  estimate_parasitics -placement
+}
+
+# Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose
