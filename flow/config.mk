@@ -90,11 +90,14 @@ export HOLD_DELAY_CELLS ?= */HB*xp67_ASAP7_75t_R
 # Repair after the tree, in the post-tree hook, once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-# Run 007 lost 16 ps of setup on its worst path from global route to sign-off, so repair aims 20 ps above zero.
+# The repairs after the tree and after global route aim at their stages' margins (scripts/stage_margins.tsv),
+# which the hooks set. The repair before placement keeps 20 ps, because placement has no repair of its own and
+# its margin only bounds what it predicts.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Routing and streaming
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -63,7 +63,9 @@ if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
   estimate_parasitics -placement
 }
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, aiming at the tree stage's margin, then legalize
+source [file join [file dirname [info script]] stage_margin.tcl]
+set ::env(SETUP_SLACK_MARGIN) [stage_margin "clock tree"]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
