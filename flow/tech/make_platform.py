@@ -19,16 +19,18 @@ SUPPLY_LAYER_RC = {
     "M9": (8.89465e-03, 1.47030e-01),
 }
 
-# Signal-layer wire resistance (kohm/um) and capacitance (fF/um), measured by extracting the routed block of run
-# 007 with the platform's OpenRCX rules. The kit's values, from other designs, were 11 to 34% high in resistance
-# on M2 to M4 and 9 to 24% off in capacitance on M5 and M7.
+# Signal-layer wire resistance (kohm/um) and capacitance (fF/um), measured by extracting the routed blocks of runs
+# 017 and 018 (the present power grid) with the platform's OpenRCX rules, over the nets with 90% of their wire on
+# one layer, both runs pooled. M2 and M7 carry few such nets (1,357 and 1,112 um in the two runs). Against run
+# 007's values, which the earlier figures came from, run 017 read M7 15.1% low and run 018 read M2 5.3% and M7
+# 7.5% low.
 SIGNAL_LAYER_RC = {
-    "M2": (3.033e-02, 1.760e-01),
-    "M3": (3.110e-02, 1.600e-01),
-    "M4": (1.802e-02, 1.828e-01),
-    "M5": (1.894e-02, 1.558e-01),
-    "M6": (1.192e-02, 1.713e-01),
-    "M7": (1.260e-02, 1.816e-01),
+    "M2": (3.002e-02, 1.693e-01),
+    "M3": (3.147e-02, 1.596e-01),
+    "M4": (1.815e-02, 1.808e-01),
+    "M5": (1.909e-02, 1.543e-01),
+    "M6": (1.201e-02, 1.702e-01),
+    "M7": (1.261e-02, 1.612e-01),
 }
 
 # Clock wires are estimated on M5, where the tree is routed
