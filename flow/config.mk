@@ -108,3 +108,6 @@ export GDS_ALLOW_EMPTY = fake.*
 export ECO_HOLD_MARGIN = 8
 # Sign-off allows 60 ps of clock-pin slew at the typical corner, and run 014's slow corner read 11% more than it.
 export ECO_CLOCK_SLEW_LIMIT = 55
+# Sign-off allows 320 ps of data slew, and run 018's routed wires took one net to 326.5 ps, which repair before
+# routing had left 20% below the limit (SLEW_MARGIN).
+export ECO_DATA_SLEW_LIMIT = 300

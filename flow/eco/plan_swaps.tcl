@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] extract_routed.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 report_slack_by_corner "before the swaps"
 
-# Sharpen the slowest clock pins, slow the hold paths, then speed up the setup paths
-# A hold path is slowed only through cells with 20 ps of setup to spare, and a setup path is sped up only
-# through cells with 10 ps of hold to spare.
+# Sharpen the slowest clock pins, slow the hold paths, sharpen the slowest data nets, then speed up the setup paths
+# A hold path is slowed only through cells with 20 ps of setup to spare, and a data net or a setup path is sped up
+# only through cells with 10 ps of hold to spare.
 set swaps [sharpen_clock_leaves $::env(ECO_CLOCK_SLEW_LIMIT)]
 set swaps [dict merge $swaps [swap_paths min $::env(ECO_HOLD_MARGIN) 20.0 1 hold]]
+set swaps [dict merge $swaps [sharpen_slow_nets $::env(ECO_DATA_SLEW_LIMIT) 10.0]]
 set swaps [dict merge $swaps [swap_paths max 5.0 10.0 -1 setup]]
 report_slack_by_corner "after the swaps"
 

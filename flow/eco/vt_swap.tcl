@@ -125,6 +125,51 @@ proc sharpen_clock_leaves { limit_ps } {
   return $swaps
 }
 
+# Swap the drivers of data nets whose slowest pin is above the slew limit to their SLVT twins
+# A driver is swapped only where its hold slack stays above the guard, because the faster edge also comes earlier.
+proc sharpen_slow_nets { limit_ps guard_ps } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps [dict create]
+  set checked 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+    incr checked
+    if { $driver eq "" || $worst <= $limit_ps } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set output [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    set hold [get_property $output slack_min]
+    if { [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regsub {^(.*_ASAP7_75t)_(L|R)$} $master {\1_SL} twin_name] \
+           || ($hold ne "" && $hold < $guard_ps) } {
+      puts [format "eco: data driver %s (%s) left as it is, worst pin slew %.1f ps" [$inst getName] $master $worst]
+      continue
+    }
+    $inst swapMaster [$db findMaster $twin_name]
+    dict set swaps [$inst getName] $twin_name
+    puts [format "eco: data driver %s %s to %s, worst pin slew %.1f ps" [$inst getName] $master $twin_name $worst]
+  }
+  puts "eco: $checked data nets checked for slew, [dict size $swaps] drivers swapped"
+  return $swaps
+}
+
 # Worst setup and hold slack at each loaded corner
 proc report_slack_by_corner { label } {
   foreach corner $::env(CORNERS) {
