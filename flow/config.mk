@@ -79,6 +79,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export MACRO_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+# A leaf buffer farther than this from the centre of its flops (um, Manhattan) is moved there after the tree.
+# Runs 017 and 018 each had five, up to 52 um away.
+export CLOCK_LEAF_DISTANCE ?= 10
 # Drive each macro's clock buffer from the net two buffers above its register's leaf, so that the macro is
 # clocked ahead of the registers that write it. Its 50 ps write hold then took 490 hold cells against 1,186 with
 # one level, and the tree-stage repair still met setup (run 015).

@@ -40,6 +40,53 @@ dict for {macro pins} $::macro_clock_pins {
   incr macro_index
 }
 puts "cts: $macro_index macro clock buffers inserted"
+
+# Move each leaf buffer that the builder left far from its flops to their centre
+# Run 018 clocked 15 flops of the connection memory through 52 um of wire from their leaf buffer, which broke the
+# clock-pin slew limit at sign-off.
+set units [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+      continue
+    }
+    if { ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      set leaf 0
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if { $driver eq "" || !$leaf || $sinks == 0 } {
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if { ![string match BUF* [$master getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  if { (abs($x - $centre_x) + abs($y - $centre_y)) / $units > $::env(CLOCK_LEAF_DISTANCE) } {
+    $buffer setLocation [expr {int($centre_x - [$master getWidth] / 2)}] [expr {int($centre_y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+puts "cts: $moved_leaves leaf buffers moved to the centre of their flops"
 detailed_placement
 
 # Read the SDC again, so that the port budgets count from the built tree
