@@ -173,6 +173,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,475 cells and 6,661 macros, 50.4%
+   * - `018 <018_tree_latency_signoff.rst>`_
+     - as 017, files of commit ``25b6367`` and run 018's views (``6c8f1c7``)
+     - GDS, complete sign-off (SIGNOFF FAIL: clock-pin slew, data slew)
+     - +8.5 (after the swaps)
+     - 0
+     - +15.6 at SS, +6.5 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,478 cells and 6,661 macros, 50.4%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
