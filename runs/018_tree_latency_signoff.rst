@@ -166,5 +166,6 @@ Other checks
 
 Every other sign-off check passed (bench, coverage, mutants 27 of 30 and 16 of 20, faults 6 of 6, gatesim 24 of
 24, equiv, rtl, crossings, slack, drc, lvs, routing, ir). The own checks: scan shift, four-state, SLVT share and
-outline pass, the stage margins pass, the RC correlation fails on M2 and M7, and idle power is given below.
+outline pass, the stage margins pass, the RC correlation fails on M2 and M7, and idle power passes at 10.39%
+of full load (1.955 mW against 18.814 mW of standard cells, run 017 10.23%).
 ``runs/signoff.csv`` is not renewed from this run, because its sign-off failed.
