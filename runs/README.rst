@@ -182,6 +182,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,478 cells and 6,661 macros, 50.4%
+   * - `019 <019_scan_order_trial.rst>`_
+     - as 017, files of commit ``9ff2e10``
+     - global route, by design
+     - (+65.4)
+     - 0
+     - 1,891 hold cells after the tree
+     - 0
+     -
+     - 611,303 um of global-route wire
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.

@@ -1,0 +1,55 @@
+Run 019: the fixes after run 018, to global route
+================================================
+
+Run 019 ran ``make -f flow/flow.mk cts`` and then ``orfs-grt`` from a clean clone of main at commit ``9ff2e10``
+(eight threads), to check the changes made after run 018 before a complete run: the scan chains linked again
+by leaf after the tree, the leaf buffers moved to their flops, the repairs aiming at each stage's margin, the
+layer values from runs 017 and 018, and the tree latency taken from run 018. It stopped at global route by
+design, so it has no sign-off and no stage-margin verdict.
+
+::
+
+   cts: 9 leaf buffers moved to the centre of their flops
+   scan: 4581 scan inputs relinked, 15 buffers between flops removed
+   repair_timing -setup_margin 60 -hold_margin 15 -repair_tns 100 -verbose
+   global route: repair aims at 65 ps of setup slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 018
+     - Run 019
+   * - Worst setup slack after the tree, SS, placement parasitics
+     - +20.1 ps
+     - +61.2 ps
+   * - Worst setup slack after global route
+     - +20.4 ps
+     - +65.4 ps
+   * - Global-route overflow, wire length
+     - 0, 602,217 um
+     - 0, 611,303 um
+   * - Hold cells after the tree
+     - 3,832
+     - 1,891
+   * - of which on scan inputs
+     - 2,253
+     - 442
+   * - on register-file write data
+     - 766
+     - 688
+   * - on other logic
+     - 687
+     - 705
+   * - Tree stage time (eight threads in run 019, twelve in run 018)
+     - 6 min 52 s
+     - 9 min 52 s
+
+Between placement and the tree, 1.65% of the endpoints lost more than the 160 ps placement margin, against
+0.49% in run 018, so the placement margin may fail in the next complete run. 295 of them are the ingress valid
+arrays' flops (``g_port[*].u_ingress.valid_array_q``). On ``g_port[5].u_ingress.valid_array_q[69]`` the path
+starts at ``u_frame.ingress_page``, one of the 147 flops on no clock gate. Its clock came 82 ps after the
+capturing flop's, where the table from run 018 planned it 30 ps before, because the builder put eight delay
+buffers on that branch this time. Hold repair also put one delay cell (154 ps at SS) at that flop's output,
+which every one of its loads now sees. The slack went from +379.7 ps after placement to +136.2 ps after the
+tree.
