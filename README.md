@@ -36,8 +36,12 @@ Both stand in `signoff/pending`. The current main carries a fix for each
 (leaf buffers moved to their flops after the tree, and data-slew swaps in the
 routed-block ECO), the layer capacitance measured on the present power grid
 for the RC correlation, a scan-chain order by leaf buffer that cuts the hold
-cells, and repairs that aim at each stage's margin. No complete run has judged
-these yet. Release 1.0 has not been made. The figures below come from run 017
+cells, and repairs that aim at each stage's margin. Run 019 took these to
+global route only: the tree's hold cells fell from 3,832 to 1,891, and the
+repairs reached +61.2 ps after the tree and +65.4 ps after global route with
+no overflow, but 1.65% of the endpoints already lost more than the placement
+margin by the tree (see its record). No complete run has judged these yet.
+Release 1.0 has not been made. The figures below come from run 017
 unless the table names run 018.
 
 | Target | Specification | Measured | Run |
@@ -88,6 +92,8 @@ checks, each seen to fail on a bad input, and the stage margins (run 018).
 Open: the clock-pin slew and data slew of run 018 and the M2 and M7
 capacitance, each in `signoff/pending` with its figure, cause and the fix in
 main; a complete run of main to judge those fixes and the scan-chain order;
+the placement margin, which run 019 puts at risk through the ungated clock
+branch, whose arrival moved by 50 ps from run 018's tree;
 and release 1.0. `runs/signoff.csv` still holds run 017's figures, because run
 018's sign-off failed. The committed hand-off views are run 018's, so a
 complete run of main rebuilds different ones.
