@@ -49,7 +49,9 @@ Between placement and the tree, 1.65% of the endpoints lost more than the 160 ps
 0.49% in run 018, so the placement margin may fail in the next complete run. 295 of them are the ingress valid
 arrays' flops (``g_port[*].u_ingress.valid_array_q``). On ``g_port[5].u_ingress.valid_array_q[69]`` the path
 starts at ``u_frame.ingress_page``, one of the 147 flops on no clock gate. Its clock came 82 ps after the
-capturing flop's, where the table from run 018 planned it 30 ps before, because the builder put eight delay
-buffers on that branch this time. Hold repair also put one delay cell (154 ps at SS) at that flop's output,
+capturing flop's, where the table from run 018 planned it 30 ps before. The mean of the ungated group hardly
+moved (+24.5 ps from the mean of all registers after the tree, +20.3 ps in the table), but this flop hangs
+behind eight delay buffers and its late arrival at SS was 447.5 ps, against 386.5 ps for the mean of all
+registers, so one latency for the whole group misses it. Hold repair also put one delay cell (154 ps at SS) at that flop's output,
 which every one of its loads now sees. The slack went from +379.7 ps after placement to +136.2 ps after the
 tree.

@@ -92,8 +92,8 @@ checks, each seen to fail on a bad input, and the stage margins (run 018).
 Open: the clock-pin slew and data slew of run 018 and the M2 and M7
 capacitance, each in `signoff/pending` with its figure, cause and the fix in
 main; a complete run of main to judge those fixes and the scan-chain order;
-the placement margin, which run 019 puts at risk through the ungated clock
-branch, whose arrival moved by 50 ps from run 018's tree;
+the placement margin, which run 019 puts at risk through flops on no clock
+gate whose clock comes far later than their group's planned latency;
 and release 1.0. `runs/signoff.csv` still holds run 017's figures, because run
 018's sign-off failed. The committed hand-off views are run 018's, so a
 complete run of main rebuilds different ones.
