@@ -89,6 +89,9 @@ export MACRO_CLOCK_LEVELS ?= 2
 # The kit's don't-use list bars the delay cells with every *xp* cell. Hold repair after the tree takes them, and
 # run 015 needed 4,547 hold cells (464 um2) in place of 8,342 buffers (608 um2).
 export HOLD_DELAY_CELLS ?= */HB*xp67_ASAP7_75t_R
+# Buffer that gives a macro's inputs on a shared net a branch of their own after the tree, so that hold repair
+# for the macro delays only that branch.
+export MACRO_INPUT_BUFFER ?= BUFx2_ASAP7_75t_R
 
 # Repair after the tree, in the post-tree hook, once the SDC has been read again
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -55,3 +55,29 @@ behind eight delay buffers and its late arrival at SS was 447.5 ps, against 386.
 registers, so one latency for the whole group misses it. Hold repair also put one delay cell (154 ps at SS) at that flop's output,
 which every one of its loads now sees. The slack went from +379.7 ps after placement to +136.2 ps after the
 tree.
+
+The tree stage was then run again on run 019's placement with one change: before the repair, each net that feeds
+a register file and other logic gives each macro's pins a buffer of their own (213 branches on 160 nets). Hold
+repair then put its delay cells on the branches only, and the page bit's 154 ps cell was gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement to tree
+     - Run 019
+     - Tree stage again, with the branches
+   * - Endpoints losing more than 160 ps
+     - 390 (1.65%)
+     - 219 (0.93%)
+   * - of which ingress valid-array flops
+     - 299
+     - 129
+   * - Hold cells inserted by the tree-stage repair
+     - 1,882
+     - 1,869
+   * - Worst setup slack after the repair
+     - +61.2 ps
+     - +61.2 ps
+
+The valid-array flops that still lose more than 160 ps lose up to 199 ps, on the late clock of the page bit's flop
+that the table does not model. The share is under 1% by the tree, with the tree-to-sign-off losses still to come.

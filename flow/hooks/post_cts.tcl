@@ -110,6 +110,57 @@ if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
   estimate_parasitics -placement
 }
 
+# Give the register-file inputs of each shared net a buffer of their own, one for each macro
+# The macros need 50 ps of hold on every input. Where the same net also feeds flops through logic, hold repair put
+# its delay cell ahead of all the loads (154 ps on the ingress page bit in run 019), and every setup path through
+# the net paid for the macro's hold.
+set split_branches 0
+set input_buffer [[ord::get_db] findMaster $::env(MACRO_INPUT_BUFFER)]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set macro_pins [dict create]
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      dict lappend macro_pins [$inst getName] $iterm
+    } else {
+      incr other_loads
+    }
+  }
+  if { $other_loads == 0 } {
+    continue
+  }
+
+  # Place each branch buffer at its macro's pins, and let the legalizer move it out of the halo
+  dict for {macro iterms} $macro_pins {
+    set buffer [odb::dbInst_create $block $input_buffer macro_inbuf_$split_branches]
+    set branch [odb::dbNet_create $block macro_in_$split_branches]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr split_branches
+  }
+}
+puts "cts: $split_branches register-file input branches split from shared nets"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners, aiming at the tree stage's margin, then legalize
 source [file join [file dirname [info script]] stage_margin.tcl]
 set ::env(SETUP_SLACK_MARGIN) [stage_margin "clock tree"]
