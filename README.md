@@ -32,7 +32,8 @@ global-route margin from run 017's losses. Every stage margin passed, but the
 new placement broke two limits, and its sign-off ended in **SIGNOFF FAIL**:
 one leaf clock buffer 52 um from its flops gave 70.5 ps of clock-pin slew at
 TT (limit 60), and one data net reached 326.5 ps of slew at SS (limit 320).
-Both stand in `signoff/pending`. The current main carries a fix for each
+Their rows are out of `signoff/pending` again, so that the next complete
+run judges them as sign-off items. The current main carries a fix for each
 (leaf buffers moved to their flops after the tree, and data-slew swaps in the
 routed-block ECO), the layer capacitance measured on the present power grid
 for the RC correlation, a scan-chain order by leaf buffer that cuts the hold
@@ -89,11 +90,11 @@ in reserve, fill and GDS, the hand-off views with their read-back and their
 `[[rebuilt]]` comparison, CI with coverage and mutants, the project's own
 checks, each seen to fail on a bad input, and the stage margins (run 018).
 
-Open: the clock-pin slew and data slew of run 018 and the M2 and M7
-capacitance, each in `signoff/pending` with its figure, cause and the fix in
-main; a complete run of main to judge those fixes and the scan-chain order;
-the placement margin, which run 019 puts at risk through flops on no clock
-gate whose clock comes far later than their group's planned latency;
+Open: the clock-pin slew and data slew of run 018, each with its fix in
+main; the M2 and M7 capacitance, in `signoff/pending` with its figure, cause
+and fix; a complete run of main to judge those fixes and the scan-chain order;
+the placement margin, which run 019 put at risk (1.65% of the endpoints over
+it by the tree, 0.93% once register-file inputs got branches of their own);
 and release 1.0. `runs/signoff.csv` still holds run 017's figures, because run
 018's sign-off failed. The committed hand-off views are run 018's, so a
 complete run of main rebuilds different ones.
