@@ -14,10 +14,10 @@ time and test it on your chip.
 
 Each measured figure below sits in a table with its source. Most come from
 run 017, the complete sign-off of commit ``c991dfb`` (SIGNOFF PASS). The
-timing figures of the views come from the views that ``make handoff-views``
-wrote from run 018's routed block, which are the ones committed in
-``handoff/``. Run 018's sign-off failed on one clock-pin slew and one data
-slew, which its views do not model. Rows that still name run 014 were not
+timing figures of the views come from the views that ``make handoff``
+wrote from run 020's routed block, which are the ones committed in
+``handoff/``. Run 020's sign-off failed on port-register skew, one clock-pin
+slew and one data slew, which its views do not model. Rows that still name run 014 were not
 measured again. The release run's figures will replace these in the same
 tables.
 
@@ -194,29 +194,29 @@ the earliest and latest arrival as clock-tree path arcs.
      - Source
    * - ``core_clk``
      - SS
-     - 365.8 ps
+     - 364.6 ps
      - 317.0 to 391.8 ps
-     - run 018, hand-off views (sinks: run 014)
+     - run 020, hand-off views (sinks: run 014)
    * - ``core_clk``
      - FF
      - 223.4 ps
      - 189.4 to 233.7 ps
-     - run 018, hand-off views (sinks: run 014)
+     - run 020, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - SS
-     - 187.2 ps
+     - 186.2 ps
      - 172.8 to 196.8 ps
-     - run 018, hand-off views (sinks: run 014)
+     - run 020, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - FF
-     - 111.8 ps
+     - 111.1 ps
      - 102.7 to 119.3 ps
-     - run 018, hand-off views (sinks: run 014)
+     - run 020, hand-off views (sinks: run 014)
    * - ``core_clk`` port registers, distance from the mean
      - SS
-     - 32.0 ps (sign-off limit 45.5 ps)
+     - 32.0 ps in run 017, 55.1 ps in run 020 (sign-off limit 45.5 ps)
      -
-     - run 017, sign-off ``clocks``
+     - runs 017 and 020, sign-off ``clocks``
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
@@ -322,27 +322,27 @@ and a clock-to-output arc has it taken off.
    * - ``ing_*``
      - 410 ps input delay
      - 499 ps setup
-     - 375.1 ps
-     - ``ing_valid[7]``
-     - run 018, hand-off views
+     - 331.7 ps
+     - ``ing_valid[5]``
+     - run 020, hand-off views
    * - ``egr_*``
      - 365 ps output delay
      - 544 ps clock to output
-     - 293.0 ps at 5 fF
+     - 291.0 ps at 5 fF
      - ``egr_sof``
-     - run 018, hand-off views
+     - run 020, hand-off views
    * - AHB-Lite inputs
      - 1,250 ps input delay
      - 1,250 ps setup
-     - 501.8 ps
-     - ``ahb_haddr[3]``
-     - run 018, hand-off views
+     - 537.5 ps
+     - ``ahb_haddr[4]``
+     - run 020, hand-off views
    * - AHB-Lite outputs
      - 1,250 ps output delay
      - 1,250 ps clock to output
-     - 436.3 ps at 10 fF
+     - 434.4 ps at 10 fF
      - ``ahb_hresp``
-     - run 018, hand-off views
+     - run 020, hand-off views
 
 The block leaves part of each share unused. If your side needs more than its
 budget, time the path with the Liberty models rather than with the budget.
@@ -375,21 +375,21 @@ your reset controller.
      - FF
      - Source
    * - to ``ahb_hresp``
-     - 427.3 ps
-     - 211.0 ps
-     - run 018, hand-off views
+     - 434.6 ps
+     - 214.8 ps
+     - run 020, hand-off views
    * - to ``ahb_hreadyout``
-     - 373.0 ps
-     - 185.4 ps
-     - run 018, hand-off views
+     - 381.5 ps
+     - 189.6 ps
+     - run 020, hand-off views
    * - to ``ahb_hrdata[63:0]``
-     - 310.4 to 458.6 ps
-     - 145.0 to 230.4 ps
-     - run 018, hand-off views
+     - 321.7 to 465.9 ps
+     - 148.2 to 232.8 ps
+     - run 020, hand-off views
    * - Worst path with 500 ps in and 1,250 ps out
-     - 2,208.6 ps of the 2,500 ps cycle
+     - 2,215.9 ps of the 2,500 ps cycle
      -
-     - run 018, hand-off views
+     - run 020, hand-off views
 
 The block's constraints take ``fab_rst_n`` as the output of a register in the
 AHB system's reset controller, 500 ps after the mean ``fab_clk`` arrival, and
@@ -644,15 +644,15 @@ implementation flow guide.
 
 The target ends with a read-back of the abstract and both models against the
 netlist, the floorplan and the port budgets, which prints each figure that it
-compares and ends with ``readback: PASS``. The views of runs 017 and 018 passed it.
+compares and ends with ``readback: PASS``. The views of runs 017, 018 and 020 passed it.
 
 What the block does not provide
 -------------------------------
 
 * Released views. The LEF and Liberty files in ``handoff/`` are those of run
-  018's block, whose sign-off failed on two slew items. The sign-off compares
-  them with the block that it rebuilds (its ``rebuilt`` check), which run 018
-  passed, and release 1.0 has not been made.
+  020's block, whose sign-off failed on port-register skew and two slew items.
+  The sign-off compares them with the block that it rebuilds (its ``rebuilt``
+  check), which run 020 passed, and release 1.0 has not been made.
 * A typical-corner Liberty model, and any timing model of the scan shift mode.
   Time the shift on the netlist with its SPEF and the shift constraints.
 * Clock generation, clock switching for test, and a release synchronizer on

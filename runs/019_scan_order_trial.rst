@@ -1,5 +1,5 @@
 Run 019: the fixes after run 018, to global route
-================================================
+=================================================
 
 Run 019 ran ``make -f flow/flow.mk cts`` and then ``orfs-grt`` from a clean clone of main at commit ``9ff2e10``
 (eight threads), to check the changes made after run 018 before a complete run: the scan chains linked again

@@ -191,6 +191,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      -
      - 611,303 um of global-route wire
+   * - `020 <020_branch_buffers_signoff.rst>`_
+     - as 017, files of commit ``c43bd05`` and run 020's views (``2f9de4c``)
+     - GDS, complete sign-off (SIGNOFF FAIL: port skew, clock-pin slew, data slew)
+     - +26.4 (after the swaps)
+     - 0
+     - +30.3 at SS, +3.1 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,308 cells and 6,661 macros, 49.9%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.

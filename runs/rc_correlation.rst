@@ -1,11 +1,9 @@
 RC correlation
 ==============
 
-Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 018, built from the files
-of commit ``25b6367``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py``
-wrote at that commit, measured on run 007. M2 and M7 fail. Commit ``5d7f917`` sets every layer from runs 017 and
-018 pooled, for the next run to judge.
-
+Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 020, built from the files
+of commit ``c43bd05``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py``
+wrote at that commit, from runs 017 and 018 pooled. M2 fails, on 1% of its wire (see the run 020 record).
 Routed block ``build/flow/results/asap7/aucilla_tst/base/6_final.odb``, extracted parasitics ``build/metrics/rc/6_final_rcx.spef``, layer values ``build/flow/platform/asap7/setRC.tcl``.
 Each layer takes the nets that have at least 90% of their wire on it and 10 um of wire in all.
 The estimate is each net's length on every layer times that layer's set_layer_rc value.
@@ -27,62 +25,62 @@ A layer passes within 5% in capacitance and 10% in resistance.
      - R error
      - Result
    * - M2
-     - 40
-     - 647
-     - 0.1760
-     - 0.1667
-     - -5.3%
-     - 30.33
-     - 30.04
-     - -1.0%
+     - 50
+     - 963
+     - 0.1693
+     - 0.1813
+     - +7.1%
+     - 30.02
+     - 30.01
+     - -0.0%
      - FAIL
    * - M3
-     - 902
-     - 18971
-     - 0.1600
-     - 0.1598
-     - -0.1%
-     - 31.10
-     - 31.48
-     - +1.2%
+     - 856
+     - 18526
+     - 0.1596
+     - 0.1565
+     - -1.9%
+     - 31.47
+     - 31.49
+     - +0.1%
      - pass
    * - M4
-     - 292
-     - 8282
-     - 0.1828
-     - 0.1809
-     - -1.0%
-     - 18.02
+     - 270
+     - 7468
+     - 0.1808
+     - 0.1752
+     - -3.1%
      - 18.15
-     - +0.7%
+     - 18.16
+     - +0.1%
      - pass
    * - M5
-     - 459
-     - 14974
-     - 0.1558
-     - 0.1546
-     - -0.8%
-     - 18.94
+     - 524
+     - 16913
+     - 0.1543
+     - 0.1534
+     - -0.6%
      - 19.09
-     - +0.8%
+     - 19.09
+     - +0.0%
      - pass
    * - M6
-     - 408
-     - 10375
-     - 0.1713
-     - 0.1726
-     - +0.8%
-     - 11.92
+     - 365
+     - 9827
+     - 0.1702
+     - 0.1706
+     - +0.2%
+     - 12.01
      - 12.00
-     - +0.7%
+     - -0.1%
      - pass
    * - M7
-     - 10
-     - 565
-     - 0.1816
-     - 0.1680
-     - -7.5%
-     - 12.60
+     - 28
+     - 1719
+     - 0.1612
+     - 0.1574
+     - -2.3%
      - 12.61
-     - +0.1%
-     - FAIL
+     - 12.59
+     - -0.2%
+     - pass
