@@ -82,6 +82,10 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 # A leaf buffer farther than this from the centre of its flops (um, Manhattan) is moved there after the tree.
 # Runs 017 and 018 each had five, up to 52 um away.
 export CLOCK_LEAF_DISTANCE ?= 10
+# Upsize a clock buffer, one size a pass, while its registers see more than this slew at SS after the tree.
+# Run 020's tree gave 85.1 ps, and sign-off read 61.3 ps at TT against 60 ps after routing.
+export CLOCK_LEAF_SLEW ?= 55
+export CLOCK_LEAF_SIZES ?= BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
 # Drive each macro's clock buffer from the net two buffers above its register's leaf, so that the macro is
 # clocked ahead of the registers that write it. Its 50 ps write hold then took 490 hold cells against 1,186 with
 # one level, and the tree-stage repair still met setup (run 015).
@@ -117,3 +121,6 @@ export ECO_CLOCK_SLEW_LIMIT = 55
 # Sign-off allows 320 ps of data slew, and run 018's routed wires took one net to 326.5 ps, which repair before
 # routing had left 20% below the limit (SLEW_MARGIN).
 export ECO_DATA_SLEW_LIMIT = 300
+# A data net that the swaps leave above that limit gets half its loads moved to this buffer, because run 020's
+# swap gained 10 ps on a net of 72 um and left 325.6 ps at sign-off.
+export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L

@@ -155,6 +155,20 @@ layer passed, M7 at -2.3% on 28 nets. M2 carries 92,762 um of this block's wire,
 that run at least 90% on M2, so the layer's figure rests on a few short nets whose own errors spread from
 -15% to +22%, and it moves by several percent from one run to the next.
 
+After the run
+-------------
+
+Two fixes were tried on run 020's own databases, each at the cheapest stage that shows it.
+
+The tree stage was run again on run 020's placement with one more step before the repair: each clock buffer
+whose registers see more than 55 ps at SS is upsized by one size, for up to three passes. Two buffers were
+upsized in the first pass and one more in each of the next two. The worst clock-pin slew at SS fell from 85.1 to
+71.3 ps and the port skew at SS from 51.6 to 48.3 ps, now worst at ``g_port[6].u_ingress.valid_array_q[65]``,
+the port register that failed at sign-off. Both are still over, and the flop that keeps the worst slew
+(``u_frame.egress_q[0]``) did not improve with the size of its buffer, so its cause lies elsewhere and is not
+found yet. The step stays in the flow because it moves both figures the right way. No complete run has judged
+it.
+
 Figures
 -------
 

@@ -13,7 +13,10 @@ set swaps [dict merge $swaps [sharpen_slow_nets $::env(ECO_DATA_SLEW_LIMIT) 10.0
 set swaps [dict merge $swaps [swap_paths max 5.0 10.0 -1 setup]]
 report_slack_by_corner "after the swaps"
 
-# Write the swaps and the hold verdict for the routing process
+# Write the swaps, the nets still too slow and the hold verdict for the routing process
+set slow [open $::env(SLOW_NETS) w]
+puts $slow [join [slow_data_nets $::env(ECO_DATA_SLEW_LIMIT)] \n]
+close $slow
 set plan [open $::env(SWAP_PLAN) w]
 dict for {name master} $swaps {
   puts $plan [list swap_cell $name $master]

@@ -125,6 +125,38 @@ proc sharpen_clock_leaves { limit_ps } {
   return $swaps
 }
 
+# Slowest slew at a net's loads, in ps
+proc worst_load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Data nets whose slowest load is still above the slew limit
+proc slow_data_nets { limit_ps } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set worst [worst_load_slew $net]
+    if { $worst > $limit_ps } {
+      lappend names [$net getName]
+      puts [format "eco: net %s still at %.1f ps of slew" [$net getName] $worst]
+    }
+  }
+  return $names
+}
+
 # Swap the drivers of data nets whose slowest pin is above the slew limit to their SLVT twins
 # A driver is swapped only where its hold slack stays above the guard, because the faster edge also comes earlier.
 proc sharpen_slow_nets { limit_ps guard_ps } {
@@ -137,18 +169,12 @@ proc sharpen_slow_nets { limit_ps guard_ps } {
       continue
     }
     set driver ""
-    set worst 0.0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
-        continue
-      }
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set slew [get_property $pin slew_max]
-      if { $slew ne "" && $slew > $worst } {
-        set worst $slew
       }
     }
+    set worst [worst_load_slew $net]
     incr checked
     if { $driver eq "" || $worst <= $limit_ps } {
       continue

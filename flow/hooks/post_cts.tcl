@@ -96,8 +96,43 @@ source $::env(MODE_SDC)
 # Free the kit's delay cells for hold repair, which otherwise strings plain buffers
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-# Link the scan chains again by clock arrival, now that the tree is built
+# Upsize each clock buffer whose registers see more slew than CLOCK_LEAF_SLEW at the slow corner
+# The builder sized run 020's leaves so that u_frame.egress_q[0] saw 85 ps at SS after the tree, and sign-off
+# allows 60 ps at typical.
 estimate_parasitics -placement
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= $::env(CLOCK_LEAF_SLEW) } {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} $master match size flavour] } {
+      continue
+    }
+    set next [expr {[lsearch $::env(CLOCK_LEAF_SIZES) $size] + 1}]
+    if { $next == 0 || $next >= [llength $::env(CLOCK_LEAF_SIZES)] } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_LEAF_SIZES) $next]_$flavour]
+    incr upsized
+  }
+  puts "cts: pass $pass, [dict size $drivers] clock drivers over [set ::env(CLOCK_LEAF_SLEW)] ps, $upsized upsized"
+  if { $upsized == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Link the scan chains again by clock arrival, now that the tree is built
 if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
   source [file join [file dirname [info script]] .. scan order_by_clock.tcl]
   set chains {}

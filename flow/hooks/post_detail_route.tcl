@@ -8,6 +8,7 @@ set ::env(ECO_DB) $::env(RESULTS_DIR)/5_2_route_eco.odb
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_2_route.spef
 set ::env(SWAP_PLAN) $::env(RESULTS_DIR)/5_2_route_swaps.tcl
 set ::env(ECO_STATUS) $::env(RESULTS_DIR)/5_2_route_eco.status
+set ::env(SLOW_NETS) $::env(RESULTS_DIR)/5_2_route_slow_nets.txt
 
 # Swap one cell to the master that the plan gives
 set ::swapped_cells 0
@@ -18,7 +19,7 @@ proc swap_cell { name master } {
 
 # Plan and apply the swaps
 proc plan_and_swap { eco_dir } {
-  file delete -force $::env(SWAP_PLAN) $::env(ECO_STATUS)
+  file delete -force $::env(SWAP_PLAN) $::env(ECO_STATUS) $::env(SLOW_NETS)
   write_db $::env(ECO_DB)
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $eco_dir/plan_swaps.tcl >@ stdout 2>@ stderr
   source $::env(SWAP_PLAN)
@@ -30,9 +31,21 @@ proc plan_and_swap { eco_dir } {
 }
 set verdict [plan_and_swap $eco_dir]
 
+source $eco_dir/vt_swap.tcl
+source $eco_dir/routed_edit.tcl
+
+# Split the data nets that the swaps left above the slew limit, reroute, and plan the swaps again
+set slow [open $::env(SLOW_NETS)]
+set slow_nets [split [string trim [read $slow]] \n]
+close $slow
+if { [llength $slow_nets] > 0 } {
+  source $eco_dir/split_nets.tcl
+  split_slow_nets $slow_nets $::env(ECO_SPLIT_BUFFER) $::all_args
+  set verdict [plan_and_swap $eco_dir]
+}
+
 # Buffer the hold misses that the swaps left, reroute, and plan the swaps again
 if { $verdict eq "hold_failing" } {
-  source $eco_dir/vt_swap.tcl
   source $eco_dir/hold_repair.tcl
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)

@@ -26,32 +26,31 @@ PASS** (29 checks passed, none pending). Its results are those of commit
 `c991dfb`, and its RTL is that of commit `056b837`, the frozen RTL with the
 clock gates added for idle power (see the specification, section RTL freeze).
 
-Run 018 (the files of commit `25b6367`, with its own hand-off views from
-commit `6c8f1c7`) timed placement against the last routed tree and took the
-global-route margin from run 017's losses. Every stage margin passed, but the
-new placement broke two limits, and its sign-off ended in **SIGNOFF FAIL**:
-one leaf clock buffer 52 um from its flops gave 70.5 ps of clock-pin slew at
-TT (limit 60), and one data net reached 326.5 ps of slew at SS (limit 320).
-Their rows are out of `signoff/pending` again, so that the next complete
-run judges them as sign-off items. The current main carries a fix for each
-(leaf buffers moved to their flops after the tree, and data-slew swaps in the
-routed-block ECO), the layer capacitance measured on the present power grid
-for the RC correlation, a scan-chain order by leaf buffer that cuts the hold
-cells, and repairs that aim at each stage's margin. Run 019 took these to
-global route only: the tree's hold cells fell from 3,832 to 1,891, and the
-repairs reached +61.2 ps after the tree and +65.4 ps after global route with
-no overflow, but 1.65% of the endpoints already lost more than the placement
-margin by the tree (see its record). No complete run has judged these yet.
+Run 018 (commit `25b6367`) and run 020 (commit `c43bd05`, with its own
+hand-off views from commit `2f9de4c`) were the complete runs after it. Both
+ended in **SIGNOFF FAIL**. Run 020 carried the fixes made after run 018: a
+scan-chain order by leaf buffer after the tree, which halved the hold cells
+(1,940 against 3,964), repairs that aim at each stage's margin, layer values
+from runs 017 and 018, a buffer of their own for register-file inputs on
+shared nets, and data-slew swaps in the routed-block ECO. Its setup slack
+rose to +26.4 ps at SS. It missed three sign-off limits: port-register skew
+55.1 ps at SS (limit 45.5), clock-pin slew 61.3 ps at TT (limit 60) and data
+slew 325.6 ps at SS on one net (limit 320). Its tree-stage database already
+shows both clock misses, so the next fix can be judged there. Of the own
+checks, the placement stage margin (1.22% of the endpoints over 160 ps) and
+the M2 capacitance (+7.1% on 1% of the M2 wire) failed. Each miss stands in
+`signoff/pending` with its figure and cause, and the run 020 record gives
+the details.
 Release 1.0 has not been made. The figures below come from run 017
-unless the table names run 018.
+unless the table names a later run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +14.5 ps at SS after the swaps, +176.2 ps at TT, +239.1 ps at FF, extracted parasitics | run 017, sign-off `slack` |
 | Hold, uncertainty 8 ps | no violation, also at FF | +21.5 ps at SS, +18.2 ps at TT, +5.8 ps at FF, both modes | run 017, sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 32.0 ps at SS, 23.2 ps at TT, 18.6 ps at FF (core_clk) | run 017, sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 50.9 ps in run 017; 70.5 ps in run 018 (open) | runs 017 and 018, sign-off `clocks` |
-| Data slew | 320 ps | none over in run 017 (302 ps at SS); 326.5 ps at SS in run 018 (open) | runs 017 and 018, sign-off `electrical` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 32.0 ps at SS, 23.2 ps at TT, 18.6 ps at FF (core_clk) in run 017; 55.1 ps at SS in run 020 (open) | runs 017 and 020, sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 50.9 ps in run 017; 70.5 ps in run 018 and 61.3 ps in run 020 (open) | runs 017, 018 and 020, sign-off `clocks` |
+| Data slew | 320 ps | none over in run 017 (302 ps at SS); 326.5 ps at SS in run 018 and 325.6 ps in run 020 (open) | runs 017, 018 and 020, sign-off `electrical` |
 | Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 017, sign-off `routing` |
 | IR drop | 2% per rail | 1.514% on VSS, 1.337% on VDD | run 017, sign-off `ir` |
 | DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's (71 of 352 windows), no wire missing from the GDS, no open or short | run 017, sign-off `drc`, `lvs` |
@@ -63,16 +62,16 @@ unless the table names run 018.
 | Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 50.4% routed | run 017, `make outline`, sign-off `goals` |
 | SLVT share | at most 32% of instances | 4.53% of standard cells | run 017, `make slvt` |
 | Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 017, `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.36% over 160 ps, tree 0.44% over 60 ps, global route 0.00% over 65 ps | run 018, `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | M3 to M6 within 1.0% in C, every layer within 1.2% in R; M2 C -5.3% on 40 nets and M7 C -7.5% on 10 nets (open) | run 018, `make rc-correlation` |
-| Idle power | at most 15% of full load, standard cells | 1.930 mW against 18.872 mW, 10.23% | run 017, `make idle-power` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 1.22% over 160 ps (open; 0.36% in run 018), tree 0.37% over 60 ps, global route 0.00% over 65 ps | run 020, `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | M3 to M7 within 3.1% in C, every layer within 0.2% in R; M2 C +7.1% on 50 nets (open) | run 020, `make rc-correlation` |
+| Idle power | at most 15% of full load, standard cells | 1.944 mW against 18.876 mW, 10.30% | run 020, `make idle-power` |
 | Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 017, sign-off `gatesim` |
 | Equivalence | final equals synthesized, and matches the RTL | both pass | run 017, sign-off `equiv`, `rtl` |
 | Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 017, sign-off `bench` |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 017, sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | run 017, sign-off `mutants` |
 | Planted faults | each review hazard caught | 6 of 6 | run 017, sign-off `faults` |
-| Hand-off views | read back against the design | pass (worst ingress setup 375.1 of 499 ps) | run 018, `make handoff-views` |
+| Hand-off views | read back against the design | pass (worst ingress setup 331.7 of 499 ps) | run 020, `make handoff` |
 | Protocol models | run clean | both pass, 6.0 and 3.8 million states | `make model` |
 
 ## What is closed and open
@@ -88,16 +87,18 @@ chains, the clock tree with its own macro and root buffers and delay cells
 for hold, routing, the routed-block ECO of threshold swaps with hold buffers
 in reserve, fill and GDS, the hand-off views with their read-back and their
 `[[rebuilt]]` comparison, CI with coverage and mutants, the project's own
-checks, each seen to fail on a bad input, and the stage margins (run 018).
+checks, each seen to fail on a bad input, the tree and global-route stage
+margins (runs 018 and 020), and the idle power (run 020).
 
-Open: the clock-pin slew and data slew of run 018, each with its fix in
-main; the M2 and M7 capacitance, in `signoff/pending` with its figure, cause
-and fix; a complete run of main to judge those fixes and the scan-chain order;
-the placement margin, which run 019 put at risk (1.65% of the endpoints over
-it by the tree, 0.93% once register-file inputs got branches of their own);
-and release 1.0. `runs/signoff.csv` still holds run 017's figures, because run
-018's sign-off failed. The committed hand-off views are run 018's, so a
-complete run of main rebuilds different ones.
+Open, each in `signoff/pending` with its figure and cause from run 020:
+the port-register skew and the clock-pin slew, which the tree leaves over
+their limits before any routing; the data slew of one routed net, for which
+the routed-block ECO now splits the net; the placement stage margin, which
+runs 017 and 020 missed and runs 011 and 018 met, because the tree's group
+latencies move from one run to the next; and the M2 capacitance, measured
+on 1% of the layer's wire. Release 1.0 waits for a SIGNOFF PASS.
+`runs/signoff.csv` still holds run 017's figures, because no later sign-off
+passed. The committed hand-off views are run 020's.
 
 ## Tools
 
