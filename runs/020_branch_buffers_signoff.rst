@@ -169,6 +169,14 @@ the port register that failed at sign-off. Both are still over, and the flop tha
 found yet. The step stays in the flow because it moves both figures the right way. No complete run has judged
 it.
 
+The routed-block ECO with the net split was run on run 020's routed database (``5_2_route.odb``, eight
+threads). Its planning step read the same slews as sign-off after the swaps and listed two nets, ``net10587``
+at 325.6 ps and ``net9226`` at 304.6 ps, and the split moved 14 of 28 and 45 of 89 loads onto two new buffers.
+The reroute of the 23 touched nets then swept the whole block: 32 minutes for the first pass, with 480
+violations left, and 314 after the second. It had not finished when this record was written, so the slew after
+the split, the routing result and the time it adds to the flow are not known. The next complete run must not
+start until a finished trial shows that this reroute converges.
+
 Figures
 -------
 
