@@ -172,10 +172,11 @@ it.
 The routed-block ECO with the net split was run on run 020's routed database (``5_2_route.odb``, eight
 threads). Its planning step read the same slews as sign-off after the swaps and listed two nets, ``net10587``
 at 325.6 ps and ``net9226`` at 304.6 ps, and the split moved 14 of 28 and 45 of 89 loads onto two new buffers.
-The reroute of the 23 touched nets then swept the whole block: 32 minutes for the first pass, with 480
-violations left, and 314 after the second. It had not finished when this record was written, so the slew after
-the split, the routing result and the time it adds to the flow are not known. The next complete run must not
-start until a finished trial shows that this reroute converges.
+The reroute of the 23 touched nets then swept the whole block and ended with no violation after 1 h 16 min
+(480 violations after the first pass, 314 after the second, 0 after the seventh). Planned again on the rerouted
+block, no data net was above 300 ps, setup at SS was +26.8 ps and hold at FF +1.4 ps (+26.4 and +1.7 ps before).
+The flow's extraction read the same 325.6 ps as sign-off before the split, but sign-off has not been run on the
+split block. When the split is needed, it adds about 1 h 20 min to a complete run on eight threads.
 
 Figures
 -------

@@ -93,8 +93,8 @@ margins (runs 018 and 020), and the idle power (run 020).
 Open, each in `signoff/pending` with its figure and cause from run 020:
 the port-register skew and the clock-pin slew, which the tree leaves over
 their limits before any routing; the data slew of one routed net, for which
-the routed-block ECO now splits the net (its trial reroute had not
-finished); the placement stage margin, which
+the routed-block ECO now splits the net (on run 020's block, no net
+was left above 300 ps and the reroute ended clean); the placement stage margin, which
 runs 017 and 020 missed and runs 011 and 018 met, because the tree's group
 latencies move from one run to the next; and the M2 capacitance, measured
 on 1% of the layer's wire. Release 1.0 waits for a SIGNOFF PASS.
