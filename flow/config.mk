@@ -82,10 +82,17 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 # A leaf buffer farther than this from the centre of its flops (um, Manhattan) is moved there after the tree.
 # Runs 017 and 018 each had five, up to 52 um away.
 export CLOCK_LEAF_DISTANCE ?= 10
-# Upsize a clock buffer, one size a pass, while its registers see more than this slew at SS after the tree.
-# Run 020's tree gave 85.1 ps, and sign-off read 61.3 ps at TT against 60 ps after routing.
+# Upsize a clock buffer, one size a pass, while a pin that it drives sees more than this slew at SS after the
+# tree, then split its net. Run 020's tree gave 85.1 ps, and sign-off read 61.3 ps at TT against 60 ps.
 export CLOCK_LEAF_SLEW ?= 55
 export CLOCK_LEAF_SIZES ?= BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
+# Align a clock group whose mean arrival at SS is farther than this from its clock's mean, by one delay buffer
+# ahead of its gate a pass. Half a delay buffer's 26 ps, so that each step brings the group nearer.
+export CLOCK_GROUP_WINDOW ?= 13
+# Delay a leaf whose port registers arrive earlier than this before their clock's mean at SS. It leaves 15 ps of
+# the 45 ps port-skew limit for routing, which moved run 020's worst port register by 3.5 ps.
+export CLOCK_PORT_WINDOW ?= 30
+export CLOCK_DELAY_BUFFER ?= BUFx8_ASAP7_75t_L
 # Drive each macro's clock buffer from the net two buffers above its register's leaf, so that the macro is
 # clocked ahead of the registers that write it. Its 50 ps write hold then took 490 hold cells against 1,186 with
 # one level, and the tree-stage repair still met setup (run 015).

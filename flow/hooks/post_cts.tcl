@@ -96,25 +96,173 @@ source $::env(MODE_SDC)
 # Free the kit's delay cells for hold repair, which otherwise strings plain buffers
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-# Upsize each clock buffer whose registers see more slew than CLOCK_LEAF_SLEW at the slow corner
-# The builder sized run 020's leaves so that u_frame.egress_q[0] saw 85 ps at SS after the tree, and sign-off
-# allows 60 ps at typical.
+source [file join [file dirname [info script]] .. clock tree_edit.tcl]
 estimate_parasitics -placement
+
+# Align each clock group with its clock's mean arrival at the slow corner, by one buffer ahead of its gate a pass
+# The builder left run 020's gated groups between 365 and 434 ps against a 386 ps mean at SS, and the port 6
+# ingress group held two port registers 48 ps late against sign-off's 45 ps port-skew limit.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set delay_buffers 0
 for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set drivers [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    if { [get_property $pin slew_max] <= $::env(CLOCK_LEAF_SLEW) } {
-      continue
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set removed 0
+  set added 0
+  dict for {clock pins} $latencies {
+    set groups [dict create]
+    set times {}
+    dict for {pin corners} $pins {
+      if { ![dict exists $corners slow] } {
+        continue
+      }
+      set time [expr {[dict get $corners slow] * 1e12}]
+      lappend times $time
+      set path [tree_path [sta::sta_to_db_pin $pin]]
+      set gate ""
+      foreach inst $path {
+        if { [string match ICG* [[$inst getMaster] getName]] } {
+          set gate $inst
+          break
+        }
+      }
+      dict lappend groups $gate [list $time [lreverse $path]]
     }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+    dict for {gate members} $groups {
+      set group_mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
+      set deviation [expr {$group_mean - $mean}]
+      if { abs($deviation) <= $::env(CLOCK_GROUP_WINDOW) } {
+        continue
+      }
+
+      # Take the gate as the group's head, or the lowest instance that every ungated path passes
+      set head $gate
+      if { $head eq "" } {
+        set common [lindex $members 0 1]
+        foreach member $members {
+          set path [lindex $member 1]
+          set length 0
+          while { $length < [llength $common] && [lindex $common $length] eq [lindex $path $length] } {
+            incr length
+          }
+          set common [lrange $common 0 [expr {$length - 1}]]
+        }
+        set head [lindex $common end]
+      }
+      set input [tree_clock_input $head]
+      if { $head eq "" || $input eq "" || [llength [[$input getNet] getBTerms]] > 0 } {
+        continue
+      }
+
+      # Hang a late head on the input of the buffer above it, or add a buffer at an early one
+      if { $deviation > 0 } {
+        set driver [tree_net_driver [$input getNet]]
+        if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || \
+             [llength [[[[$driver getInst] findITerm A] getNet] getBTerms]] > 0 } {
+          puts [format "cts: %s group %s is %.1f ps late, below no buffer to skip" $clock [$head getName] $deviation]
+          continue
+        }
+        tree_skip_driver $input
+        incr removed
+      } else {
+        tree_insert_buffer $input $delay_master clkbuf_delay_$delay_buffers
+        incr delay_buffers
+        incr added
+      }
+      puts [format "cts: %s group %s at %.1f ps against a mean of %.1f ps" $clock [$head getName] $group_mean $mean]
     }
   }
+  puts "cts: alignment pass $pass, $removed groups moved one buffer up, $added given a delay buffer"
+  if { $removed + $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay each leaf whose port registers arrive more than CLOCK_PORT_WINDOW ahead of their clock's mean
+# Sign-off holds only the port registers to their clock's mean. Run 020's tree left u_path_assign.find_used_q on a
+# leaf 47 ps early, inside a group that was aligned.
+set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [lsearch -exact $clock_ports $port] < 0 } {
+    lappend data_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled] {
+  dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+  if { ![get_property $pin is_port] } {
+    dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set delayed_leaves 0
+dict for {clock pins} $latencies {
+  set times {}
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set time [expr {[dict get $corners slow] * 1e12}]
+    lappend times $time
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [dict exists $port_registers [$iterm getInst]] } {
+      dict lappend leaves [tree_net_driver [$iterm getNet]] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict for {driver leaf_times} $leaves {
+    set early [expr {$mean - [tcl::mathfunc::min {*}$leaf_times]}]
+    if { $driver eq "" || $early <= $::env(CLOCK_PORT_WINDOW) } {
+      continue
+    }
+    set leaf [$driver getInst]
+    tree_insert_buffer [tree_clock_input $leaf] $delay_master clkbuf_delay_$delay_buffers
+    puts [format "cts: %s leaf %s has port registers %.1f ps early" $clock [$leaf getName] $early]
+    incr delay_buffers
+    incr delayed_leaves
+  }
+}
+puts "cts: $delayed_leaves port-register leaves delayed"
+if { $delayed_leaves > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Return the buffers that drive a clock-net pin over CLOCK_LEAF_SLEW at the slow corner
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [tree_net_driver $net]
+    if { [$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [tree_net_loads $net] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW) } {
+        lappend drivers $driver
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+# Upsize each clock buffer that drives a pin over CLOCK_LEAF_SLEW at the slow corner
+# The builder sized run 020's leaves so that u_frame.egress_q[0] saw 85 ps at SS after the tree, and sign-off
+# allows 60 ps at typical.
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set drivers [slow_clock_drivers]
   set upsized 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} $master match size flavour] } {
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] match size flavour] } {
       continue
     }
     set next [expr {[lsearch $::env(CLOCK_LEAF_SIZES) $size] + 1}]
@@ -124,10 +272,25 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_LEAF_SIZES) $next]_$flavour]
     incr upsized
   }
-  puts "cts: pass $pass, [dict size $drivers] clock drivers over [set ::env(CLOCK_LEAF_SLEW)] ps, $upsized upsized"
+  puts "cts: pass $pass, [llength $drivers] clock drivers over [set ::env(CLOCK_LEAF_SLEW)] ps, $upsized upsized"
   if { $upsized == 0 } {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Split each clock net whose pins still see more than CLOCK_LEAF_SLEW, unless its driver hangs on a clock port
+# Upsizing run 020's leaf of u_frame.egress_q[0] to BUFx24 left 68 ps at its flops, because the wire to eight flops
+# far apart, not the driver, set the slew.
+set split_leaves 0
+foreach driver [slow_clock_drivers] {
+  if { [llength [[[[$driver getInst] findITerm A] getNet] getBTerms]] == 0 } {
+    incr split_leaves [tree_split_leaf $driver clkbuf_split_$split_leaves]
+  }
+}
+puts "cts: $split_leaves clock nets split"
+if { $split_leaves > 0 } {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -23,9 +23,10 @@ SUPPLY_LAYER_RC = {
 # 017 and 018 (the present power grid) with the platform's OpenRCX rules, over the nets with 90% of their wire on
 # one layer, both runs pooled. M2 and M7 carry few such nets (1,357 and 1,112 um in the two runs). Against run
 # 007's values, which the earlier figures came from, run 017 read M7 15.1% low and run 018 read M2 5.3% and M7
-# 7.5% low.
+# 7.5% low. Run 020 then read M2 capacitance 7.1% above the pooled value on another 963 um, so M2 pools all three
+# runs by wire length.
 SIGNAL_LAYER_RC = {
-    "M2": (3.002e-02, 1.693e-01),
+    "M2": (3.002e-02, 1.743e-01),
     "M3": (3.147e-02, 1.596e-01),
     "M4": (1.815e-02, 1.808e-01),
     "M5": (1.909e-02, 1.543e-01),
