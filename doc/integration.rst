@@ -15,9 +15,8 @@ time and test it on your chip.
 Each measured figure below sits in a table with its source. Most come from
 run 017, the complete sign-off of commit ``c991dfb`` (SIGNOFF PASS). The
 timing figures of the views come from the views that ``make handoff``
-wrote from run 020's routed block, which are the ones committed in
-``handoff/``. Run 020's sign-off failed on port-register skew, one clock-pin
-slew and one data slew, which its views do not model. Rows that still name run 014 were not
+wrote from run 021's routed block (commit ``62b3004``, SIGNOFF PASS), which
+are the ones committed in ``handoff/``. Rows that still name run 014 were not
 measured again. The release run's figures will replace these in the same
 tables.
 
@@ -194,29 +193,29 @@ the earliest and latest arrival as clock-tree path arcs.
      - Source
    * - ``core_clk``
      - SS
-     - 364.6 ps
+     - 363.2 ps
      - 317.0 to 391.8 ps
-     - run 020, hand-off views (sinks: run 014)
+     - run 021, hand-off views (sinks: run 014)
    * - ``core_clk``
      - FF
-     - 223.4 ps
+     - 222.6 ps
      - 189.4 to 233.7 ps
-     - run 020, hand-off views (sinks: run 014)
+     - run 021, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - SS
-     - 186.2 ps
+     - 184.9 ps
      - 172.8 to 196.8 ps
-     - run 020, hand-off views (sinks: run 014)
+     - run 021, hand-off views (sinks: run 014)
    * - ``fab_clk``
      - FF
-     - 111.1 ps
+     - 110.6 ps
      - 102.7 to 119.3 ps
-     - run 020, hand-off views (sinks: run 014)
+     - run 021, hand-off views (sinks: run 014)
    * - ``core_clk`` port registers, distance from the mean
      - SS
-     - 32.0 ps in run 017, 55.1 ps in run 020 (sign-off limit 45.5 ps)
+     - 28.8 ps in run 021 (sign-off limit 45.5 ps)
      -
-     - runs 017 and 020, sign-off ``clocks``
+     - run 021, sign-off ``clocks``
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
@@ -322,27 +321,27 @@ and a clock-to-output arc has it taken off.
    * - ``ing_*``
      - 410 ps input delay
      - 499 ps setup
-     - 331.7 ps
-     - ``ing_valid[5]``
-     - run 020, hand-off views
+     - 319.7 ps
+     - ``ing_valid[0]``
+     - run 021, hand-off views
    * - ``egr_*``
      - 365 ps output delay
      - 544 ps clock to output
-     - 291.0 ps at 5 fF
+     - 250.2 ps at 5 fF
      - ``egr_sof``
-     - run 020, hand-off views
+     - run 021, hand-off views
    * - AHB-Lite inputs
      - 1,250 ps input delay
      - 1,250 ps setup
-     - 537.5 ps
+     - 533.2 ps
      - ``ahb_haddr[4]``
-     - run 020, hand-off views
+     - run 021, hand-off views
    * - AHB-Lite outputs
      - 1,250 ps output delay
      - 1,250 ps clock to output
-     - 434.4 ps at 10 fF
+     - 433.9 ps at 10 fF
      - ``ahb_hresp``
-     - run 020, hand-off views
+     - run 021, hand-off views
 
 The block leaves part of each share unused. If your side needs more than its
 budget, time the path with the Liberty models rather than with the budget.
@@ -375,21 +374,21 @@ your reset controller.
      - FF
      - Source
    * - to ``ahb_hresp``
-     - 434.6 ps
-     - 214.8 ps
-     - run 020, hand-off views
+     - 431.0 ps
+     - 212.6 ps
+     - run 021, hand-off views
    * - to ``ahb_hreadyout``
-     - 381.5 ps
-     - 189.6 ps
-     - run 020, hand-off views
+     - 377.9 ps
+     - 187.4 ps
+     - run 021, hand-off views
    * - to ``ahb_hrdata[63:0]``
-     - 321.7 to 465.9 ps
-     - 148.2 to 232.8 ps
-     - run 020, hand-off views
+     - 322.8 to 464.0 ps
+     - 149.1 to 230.1 ps
+     - run 021, hand-off views
    * - Worst path with 500 ps in and 1,250 ps out
-     - 2,215.9 ps of the 2,500 ps cycle
+     - 2,214.0 ps of the 2,500 ps cycle
      -
-     - run 020, hand-off views
+     - run 021, hand-off views
 
 The block's constraints take ``fab_rst_n`` as the output of a register in the
 AHB system's reset controller, 500 ps after the mean ``fab_clk`` arrival, and
@@ -644,15 +643,15 @@ implementation flow guide.
 
 The target ends with a read-back of the abstract and both models against the
 netlist, the floorplan and the port budgets, which prints each figure that it
-compares and ends with ``readback: PASS``. The views of runs 017, 018 and 020 passed it.
+compares and ends with ``readback: PASS``. The views of runs 017, 018, 020 and 021 passed it.
 
 What the block does not provide
 -------------------------------
 
 * Released views. The LEF and Liberty files in ``handoff/`` are those of run
-  020's block, whose sign-off failed on port-register skew and two slew items.
-  The sign-off compares them with the block that it rebuilds (its ``rebuilt``
-  check), which run 020 passed, and release 1.0 has not been made.
+  021's block, which signed off. The sign-off compares them with the block
+  that it rebuilds (its ``rebuilt`` check), which run 021 passed, but release
+  1.0 has not been made.
 * A typical-corner Liberty model, and any timing model of the scan shift mode.
   Time the shift on the netlist with its SPEF and the shift constraints.
 * Clock generation, clock switching for test, and a release synchronizer on

@@ -200,6 +200,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,308 cells and 6,661 macros, 49.9%
+   * - `021 <021_clock_groups_signoff.rst>`_
+     - as 017, files of commit ``62b3004`` and run 021's views (``5a23bfc``)
+     - GDS, complete sign-off (SIGNOFF PASS)
+     - +22.5 (after the swaps)
+     - 0
+     - +14.5 at SS, +8.1 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,272 cells and 6,661 macros, 49.8%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
