@@ -21,17 +21,17 @@ SUPPLY_LAYER_RC = {
 
 # Signal-layer wire resistance (kohm/um) and capacitance (fF/um), measured by extracting the routed blocks of runs
 # 017 and 018 (the present power grid) with the platform's OpenRCX rules, over the nets with 90% of their wire on
-# one layer, both runs pooled. M2 and M7 carry few such nets (1,357 and 1,112 um in the two runs). Against run
-# 007's values, which the earlier figures came from, run 017 read M7 15.1% low and run 018 read M2 5.3% and M7
-# 7.5% low. Run 020 then read M2 capacitance 7.1% above the pooled value on another 963 um, so M2 pools all three
-# runs by wire length.
+# one layer, both runs pooled. Against run 007's values, which the earlier figures came from, run 017 read M7 15.1%
+# low and run 018 read M2 5.3% and M7 7.5% low. M2 and M7 carry few such nets (about 1,000 and 1,600 um a run), so
+# their figures move by several percent from run to run. Run 020 read M2 7.1% high and run 021 read M7 8.3% low,
+# and both layers now pool runs 017, 018, 020 and 021 by wire length.
 SIGNAL_LAYER_RC = {
-    "M2": (3.002e-02, 1.743e-01),
+    "M2": (3.002e-02, 1.755e-01),
     "M3": (3.147e-02, 1.596e-01),
     "M4": (1.815e-02, 1.808e-01),
     "M5": (1.909e-02, 1.543e-01),
     "M6": (1.201e-02, 1.702e-01),
-    "M7": (1.261e-02, 1.612e-01),
+    "M7": (1.261e-02, 1.550e-01),
 }
 
 # Clock wires are estimated on M5, where the tree is routed
