@@ -558,6 +558,15 @@ around it, all in the clock-tree hooks.
   last stage of the tree.
 * Clock wires are estimated on M5 (19 ohm/um) during the build, where the
   platform's default assumes 51 ohm/um.
+* After the builder, each clock-gate group whose mean arrival at SS lies
+  more than 13 ps from its clock's mean is moved one buffer up the tree, or
+  given a delay buffer ahead of its gate. The builder balances the groups of
+  different gates only loosely (365 to 434 ps against a 386 ps mean in a
+  trial tree on run 020's placement), and port skew is measured against the mean of all registers.
+  A leaf whose port registers come more than 30 ps early also gets a delay
+  buffer.
+* A clock buffer that drives a pin with more than 55 ps of slew at SS is
+  upsized, and its net is split in two if that is not enough.
 * Timing is repaired only after the SDC has been read again with the tree
   built, because the port budgets count from the mean clock arrival of the
   registers.

@@ -26,7 +26,8 @@ Clock tree edits
 
 Run 020's tree-stage database already showed both clock misses, so the fix was judged on run 020's placement at
 the tree stage (``make -f flow/flow.mk report-cts``, placement parasitics), in 15 minutes a trial. The clock
-arrivals at SS, grouped by the nearest clock gate above each register, showed where the skew came from. Each
+arrivals at SS of the tree with upsizing only (commit ``405ec3c``), grouped by the nearest clock gate above each
+register, showed where the skew came from. Each
 gated group was tight (2 to 30 ps wide), but the group means lay between 365.0 and 434.2 ps against a clock mean
 of 386.4 ps. The port 6 ingress group sat 48 ps late, behind four delay buffers, the ungated group 24 ps late
 behind eight, and ``u_path_assign.find_used_q`` sat 47 ps early on a leaf of its own. The worst clock-pin slews
@@ -164,7 +165,7 @@ capacitance over all 11,191 nets of at least 10 um was tried as a better measure
 value, which suggests that the short M2 pieces of mixed nets (pin access) carry more capacitance per um than long
 M2 runs. That was not traced further. The fit is no better a measure of the value that placement uses, and the
 check was left as it is. The next fix pools M2 and M7 over runs
-017, 018, 020 and 021 by wire length (M2 0.1755 fF/um, M7 0.1550 fF/um), in the commit after this run. The run
+017, 018, 020 and 021 by wire length (M2 0.1755 fF/um, M7 0.1550 fF/um), in commit ``bae2eb9``. The run
 that judges it will be the third value for M7.
 
 Figures

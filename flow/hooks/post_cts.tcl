@@ -100,8 +100,8 @@ source [file join [file dirname [info script]] .. clock tree_edit.tcl]
 estimate_parasitics -placement
 
 # Align each clock group with its clock's mean arrival at the slow corner, by one buffer ahead of its gate a pass
-# The builder left run 020's gated groups between 365 and 434 ps against a 386 ps mean at SS, and the port 6
-# ingress group held two port registers 48 ps late against sign-off's 45 ps port-skew limit.
+# On run 020's placement the builder left the gated groups between 365 and 434 ps against a 386 ps mean at SS,
+# and the port 6 ingress group held two port registers 48 ps late against sign-off's 45 ps port-skew limit.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set delay_buffers 0
 for { set pass 1 } { $pass <= 3 } { incr pass } {

@@ -37,8 +37,8 @@ The routed-block ECO split four slow data nets and left 287.6 ps at worst.
 
 Of the own checks, all passed but RC correlation, where M7 read 8.3% below
 its value on 24 nets (limit 5%), so `make signoff` ended with a failing
-status. The commit after run 021 pools M2 and M7 over four runs, and no run
-has judged that yet. The item stands in `signoff/pending` with its figure.
+status. Commit `bae2eb9` pools M2 and M7 over four runs, and no run has
+judged that yet. The item stands in `signoff/pending` with its figure.
 Release 1.0 has not been made. The figures below come from run 021 unless
 the table names another run.
 
