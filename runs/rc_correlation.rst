@@ -1,10 +1,11 @@
 RC correlation
 ==============
 
-Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 021, built from the files
-of commit ``62b3004``, and copied here. The values set before routing are those that ``flow/tech/make_platform.py``
-wrote at that commit, from runs 017 and 018 pooled, and for M2 from runs 017, 018 and 020. M7 fails, on 24 nets
-(see the run 021 record).
+Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 022, the release run
+of version 1.0, built from the files of commit ``abc3649`` with its views committed in ``8e12f3c``, and copied
+here. The values set before routing are those that ``flow/tech/make_platform.py`` wrote at that commit, pooled
+from runs 017 and 018 for M3 to M6 and from runs 017, 018, 020 and 021 for M2 and M7 (commit ``bae2eb9``). Every
+layer passes. M7 was the layer that failed in run 021 (8.3% low on 24 nets), and it reads 3.1% low here on 23 nets.
 Routed block ``build/flow/results/asap7/aucilla_tst/base/6_final.odb``, extracted parasitics ``build/metrics/rc/6_final_rcx.spef``, layer values ``build/flow/platform/asap7/setRC.tcl``.
 Each layer takes the nets that have at least 90% of their wire on it and 10 um of wire in all.
 The estimate is each net's length on every layer times that layer's set_layer_rc value.
@@ -26,62 +27,62 @@ A layer passes within 5% in capacitance and 10% in resistance.
      - R error
      - Result
    * - M2
-     - 53
-     - 972
-     - 0.1743
-     - 0.1785
-     - +2.4%
+     - 52
+     - 929
+     - 0.1755
+     - 0.1782
+     - +1.5%
      - 30.02
-     - 29.99
+     - 29.98
      - -0.1%
      - pass
    * - M3
-     - 857
-     - 17668
+     - 858
+     - 17732
      - 0.1596
-     - 0.1586
-     - -0.6%
+     - 0.1584
+     - -0.7%
      - 31.47
      - 31.50
      - +0.1%
      - pass
    * - M4
-     - 251
-     - 7201
+     - 245
+     - 7000
      - 0.1808
-     - 0.1752
-     - -3.1%
+     - 0.1742
+     - -3.6%
      - 18.15
-     - 18.16
+     - 18.15
      - +0.0%
      - pass
    * - M5
-     - 508
-     - 16558
+     - 506
+     - 16488
      - 0.1543
-     - 0.1522
-     - -1.4%
+     - 0.1518
+     - -1.6%
      - 19.09
      - 19.09
      - +0.0%
      - pass
    * - M6
      - 344
-     - 9485
+     - 9504
      - 0.1702
-     - 0.1697
-     - -0.3%
+     - 0.1700
+     - -0.1%
      - 12.01
      - 11.99
-     - -0.1%
+     - -0.2%
      - pass
    * - M7
-     - 24
-     - 1514
-     - 0.1612
-     - 0.1477
-     - -8.3%
+     - 23
+     - 1471
+     - 0.1550
+     - 0.1502
+     - -3.1%
      - 12.61
      - 12.59
-     - -0.2%
-     - FAIL
+     - -0.1%
+     - pass

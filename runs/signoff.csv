@@ -4,16 +4,16 @@ aucilla_tst,bench_latency_cycles,387
 aucilla_tst,bench_occupancy_pct,100
 aucilla_tst,bench_reprovision_cycles,1053
 aucilla_tst,bench_throughput_gbps,281.6
-aucilla_tst,cell_area_um2,9272.38
+aucilla_tst,cell_area_um2,9272.47
 aucilla_tst,core_area_um2,32459.6
 aucilla_tst,die_area_um2,33264
 aucilla_tst,excepted_endpoints,806
 aucilla_tst,exceptions,43
-aucilla_tst,hold_slack_ns,0.008129
+aucilla_tst,hold_slack_ns,0.008883
 aucilla_tst,max_delays_ns,10.909
 aucilla_tst,period_ns,0.909
-aucilla_tst,power_mw,164.538
-aucilla_tst,setup_slack_ns,0.02252
+aucilla_tst,power_mw,164.539
+aucilla_tst,setup_slack_ns,0.029723
 aucilla_tst,synth_cells,64956
 aucilla_tst,timed_endpoints,47300
-aucilla_tst,wire_length_um,487264
+aucilla_tst,wire_length_um,487144
