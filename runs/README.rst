@@ -209,11 +209,20 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,272 cells and 6,661 macros, 49.8%
+   * - `022 <022_release_1_0.rst>`_
+     - as 017, files of commit ``abc3649`` and run 022's views (``8e12f3c``), release 1.0
+     - GDS, complete sign-off with ``--release`` (SIGNOFF PASS, every own check passed)
+     - +29.7 (after the swaps)
+     - 0
+     - +13.3 at SS, +8.9 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,272 cells and 6,661 macros, 49.8%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 017, reduced by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 022, reduced by
 ``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.
