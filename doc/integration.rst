@@ -12,13 +12,10 @@ What the block does at its ports and registers is given in the Aucilla-TST
 interface document. These notes give what you need to place, clock, power,
 time and test it on your chip.
 
-Each measured figure below sits in a table with its source. Most come from
-run 017, the complete sign-off of commit ``c991dfb`` (SIGNOFF PASS). The
-timing figures of the views come from the views that ``make handoff``
-wrote from run 021's routed block (commit ``62b3004``, SIGNOFF PASS), which
-are the ones committed in ``handoff/``. Rows that still name run 014 were not
-measured again. The release run's figures will replace these in the same
-tables.
+Each measured figure below sits in a table with its source. They come from
+run 022, the release run of version 1.0 (commit ``8e12f3c``, SIGNOFF PASS
+with ``--release``), and from the views that its ``make handoff`` wrote,
+which are the ones committed in ``handoff/``.
 
 Pin map
 -------
@@ -193,35 +190,35 @@ the earliest and latest arrival as clock-tree path arcs.
      - Source
    * - ``core_clk``
      - SS
-     - 363.2 ps
-     - 317.0 to 391.8 ps
-     - run 021, hand-off views (sinks: run 014)
+     - 363.3 ps
+     - 320.7 to 393.5 ps
+     - run 022, hand-off views
    * - ``core_clk``
      - FF
-     - 222.6 ps
-     - 189.4 to 233.7 ps
-     - run 021, hand-off views (sinks: run 014)
+     - 222.7 ps
+     - 193.6 to 241.6 ps
+     - run 022, hand-off views
    * - ``fab_clk``
      - SS
-     - 184.9 ps
-     - 172.8 to 196.8 ps
-     - run 021, hand-off views (sinks: run 014)
+     - 184.8 ps
+     - 173.1 to 194.4 ps
+     - run 022, hand-off views
    * - ``fab_clk``
      - FF
      - 110.6 ps
-     - 102.7 to 119.3 ps
-     - run 021, hand-off views (sinks: run 014)
+     - 102.9 to 115.9 ps
+     - run 022, hand-off views
    * - ``core_clk`` port registers, distance from the mean
      - SS
-     - 28.8 ps in run 021 (sign-off limit 45.5 ps)
+     - 29.6 ps (sign-off limit 45.5 ps)
      -
-     - run 021, sign-off ``clocks``
+     - run 022, sign-off ``clocks``
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
 the sign-off timing. The views hold no typical corner, so the insertion delay
 at TT is not measured there. Each clock pin presents about 2.4 fF at SS and
-2.8 fF at FF (pin capacitance in the views of run 014).
+2.8 fF at FF (pin capacitance in the views of run 022).
 
 Resets
 ------
@@ -321,27 +318,27 @@ and a clock-to-output arc has it taken off.
    * - ``ing_*``
      - 410 ps input delay
      - 499 ps setup
-     - 319.7 ps
+     - 319.0 ps
      - ``ing_valid[0]``
-     - run 021, hand-off views
+     - run 022, hand-off views
    * - ``egr_*``
      - 365 ps output delay
      - 544 ps clock to output
-     - 250.2 ps at 5 fF
+     - 251.1 ps at 5 fF
      - ``egr_sof``
-     - run 021, hand-off views
+     - run 022, hand-off views
    * - AHB-Lite inputs
      - 1,250 ps input delay
      - 1,250 ps setup
-     - 533.2 ps
+     - 533.3 ps
      - ``ahb_haddr[4]``
-     - run 021, hand-off views
+     - run 022, hand-off views
    * - AHB-Lite outputs
      - 1,250 ps output delay
      - 1,250 ps clock to output
-     - 433.9 ps at 10 fF
+     - 436.9 ps at 10 fF
      - ``ahb_hresp``
-     - run 021, hand-off views
+     - run 022, hand-off views
 
 The block leaves part of each share unused. If your side needs more than its
 budget, time the path with the Liberty models rather than with the budget.
@@ -374,21 +371,21 @@ your reset controller.
      - FF
      - Source
    * - to ``ahb_hresp``
-     - 431.0 ps
-     - 212.6 ps
-     - run 021, hand-off views
+     - 434.6 ps
+     - 214.5 ps
+     - run 022, hand-off views
    * - to ``ahb_hreadyout``
-     - 377.9 ps
-     - 187.4 ps
-     - run 021, hand-off views
+     - 381.4 ps
+     - 189.3 ps
+     - run 022, hand-off views
    * - to ``ahb_hrdata[63:0]``
-     - 322.8 to 464.0 ps
-     - 149.1 to 230.1 ps
-     - run 021, hand-off views
+     - 322.4 to 460.0 ps
+     - 148.8 to 228.0 ps
+     - run 022, hand-off views
    * - Worst path with 500 ps in and 1,250 ps out
-     - 2,214.0 ps of the 2,500 ps cycle
+     - 2,210.0 ps of the 2,500 ps cycle
      -
-     - run 021, hand-off views
+     - run 022, hand-off views
 
 The block's constraints take ``fab_rst_n`` as the output of a register in the
 AHB system's reset controller, 500 ps after the mean ``fab_clk`` arrival, and
@@ -470,25 +467,25 @@ drop figure here is an estimate.
      - specification
    * - Ingress register file, model power with the estimate
      - 8.5 mW each
-     - run 014, sign-off ``power``
+     - run 022, sign-off ``power``
    * - Egress register file, model power with the estimate
      - 6.3 mW each
-     - run 014, sign-off ``power``
+     - run 022, sign-off ``power``
    * - Single-port macro, model power with the estimate
      - 4.6 mW each
-     - run 014, sign-off ``power``
+     - run 022, sign-off ``power``
    * - All macros
-     - 145.6 mW
-     - run 014, sign-off ``power``
+     - 145.7 mW
+     - run 022, sign-off ``power``
    * - Standard cells
      - 18.9 mW
-     - run 017, sign-off ``power``
+     - run 022, sign-off ``power``
    * - Block, on the workload at TT
      - 164.5 mW
-     - run 017, sign-off ``power``
+     - run 022, sign-off ``power``
    * - Standard cells with the ports idle, routed block
-     - not measured yet
-     -
+     - 1.96 mW (10.4% of the standard cells' 18.9 mW)
+     - run 022, ``make idle-power``
 
 .. list-table:: Static drop of the block alone
    :header-rows: 1
@@ -502,12 +499,12 @@ drop figure here is an estimate.
      - 1.514% (10.6 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.3 um
      - 0.49% (3.4 mV)
-     - run 017, sign-off ``ir``
+     - run 022, sign-off ``ir``
    * - VDD
      - 1.337% (9.36 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.6 um
      - 0.66% (4.6 mV)
-     - run 017, sign-off ``ir``
+     - run 022, sign-off ``ir``
 
 The specification's limit of 2% per rail applies to the block with ideal
 supplies at its pins. On the chip the drop of your grid up to the block's M9
@@ -533,15 +530,15 @@ latches. The 22 macros are in no chain.
    * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - ``core_clk``
      - 706
-     - run 014, netlist of the hand-off views
+     - run 022, ``make scan-shift`` on the netlist of the routed block
    * - 2, 5, 8, 11, 13
      - ``core_clk``
      - 707
-     - run 014, netlist of the hand-off views
+     - run 022, ``make scan-shift`` on the netlist of the routed block
    * - 14, 15
      - ``fab_clk``
      - 378
-     - run 014, netlist of the hand-off views
+     - run 022, ``make scan-shift`` on the netlist of the routed block
 
 .. list-table::
    :header-rows: 1
@@ -590,16 +587,12 @@ the last flip-flop of its chain in functional mode too.
      - Result
      - Source
    * - Scan shift simulation through all 16 chains, final netlist
-     - pass, on the RTL before the clock gates (709 or 710 flip-flops in a
-       ``core_clk`` chain)
-     - run 011
-   * - The same on the netlist of the clock-gated RTL
      - pass
-     - run 017, ``make scan-shift``
+     - run 022, ``make scan-shift``
    * - Hold at SS from the scan inputs, both modes
-     - +21.5 ps, ``scan_in[3]`` into the scan input of a frame-timing
+     - +13.3 ps, ``scan_in[12]`` into the scan input of an egress output
        register, which is also the worst hold path of the block at SS
-     - run 017, sign-off ``slack``
+     - run 022, sign-off ``slack``
 
 Hand-off views
 --------------
@@ -643,15 +636,14 @@ implementation flow guide.
 
 The target ends with a read-back of the abstract and both models against the
 netlist, the floorplan and the port budgets, which prints each figure that it
-compares and ends with ``readback: PASS``. The views of runs 017, 018, 020 and 021 passed it.
+compares and ends with ``readback: PASS``. The views of runs 017, 018, 020, 021 and 022 passed it. The LEF and
+Liberty files committed in ``handoff/`` are those of release 1.0, and the
+sign-off's ``rebuilt`` check of run 022 found them equal to the views of the
+block that it rebuilt.
 
 What the block does not provide
 -------------------------------
 
-* Released views. The LEF and Liberty files in ``handoff/`` are those of run
-  021's block, which signed off. The sign-off compares them with the block
-  that it rebuilds (its ``rebuilt`` check), which run 021 passed, but release
-  1.0 has not been made.
 * A typical-corner Liberty model, and any timing model of the scan shift mode.
   Time the shift on the netlist with its SPEF and the shift constraints.
 * Clock generation, clock switching for test, and a release synchronizer on

@@ -297,8 +297,9 @@ Mutants
 -------
 
 The sign-off's mutant check runs the twelve bench runs against mutated copies
-of the RTL. The last run of the check (default seed, bench of commit
-``582e60c``, RTL of commit ``056b837``) gave these counts.
+of the RTL. The check (default seed, bench of commit ``582e60c``, RTL of
+commit ``056b837``) gave these counts, and run 022, the release run, gave the
+same counts and the same survivors.
 
 .. list-table::
    :header-rows: 1

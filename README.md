@@ -13,63 +13,57 @@ together. The block is one flat level, `aucilla_tst`, with 22 macros and about
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of run 021: the ingress wall on the west,
-the egress wall on the east, each with its port logic in the channel between
-two columns of register files, the connection-memory pairs at the foot of the
-walls and in the centre, and path assignment in the middle and the south.
+The picture shows the routed block of run 022, the release run: the ingress
+wall on the west, the egress wall on the east, each with its port logic in the
+channel between two columns of register files, the connection-memory pairs at
+the foot of the walls and in the centre, and path assignment in the middle and
+the south.
 
 ## Status
 
-The sign-off command signs the block off. Run 021, a complete `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `62b3004` (with its
-own hand-off views from commit `5a23bfc`), ended in **SIGNOFF PASS** (30
-checks passed, none pending). Its RTL is that of commit `056b837`, the frozen
-RTL with the clock gates added for idle power (see the specification, section
-RTL freeze). `runs/signoff.csv` holds its figures.
+The block is signed off and released as version 1.0.
 
-Run 021 carried the fix for the clock misses of run 020: after the tree, the
-flow aligns each clock-gate group with its clock's mean arrival, delays the
-leaves whose port registers come early, and upsizes or splits clock nets
-whose pins see more than 55 ps at SS. Port-register skew fell from 55.1 to
-28.8 ps at SS and clock-pin slew from 61.3 to 47.9 ps at TT, and the
-placement stage margin, which runs 017 and 020 had missed, passed at 0.40%.
-The routed-block ECO split four slow data nets and left 287.6 ps at worst.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | `8e12f3c` | run 022, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` from a clean checkout | **SIGNOFF PASS** (31 passed, none pending), every own check passed, `make signoff` exit 0 |
 
-Of the own checks, all passed but RC correlation, where M7 read 8.3% below
-its value on 24 nets (limit 5%), so `make signoff` ended with a failing
-status. Commit `bae2eb9` pools M2 and M7 over four runs, and no run has
-judged that yet. The item stands in `signoff/pending` with its figure.
-Release 1.0 has not been made. The figures below come from run 021 unless
-the table names another run.
+Run 022 built the block from RTL to GDS at commit `abc3649`, took the views
+that its `make handoff` wrote into commit `8e12f3c`, and then ran the
+sign-off with its release bars and the project's own checks on that commit.
+Nothing is open in `signoff/pending`. The RTL is that of commit `056b837`,
+the frozen RTL with the clock gates added for idle power (see the
+specification, section RTL freeze). `runs/signoff.csv` holds run 022's
+figures, which `signoff run --record` wrote on the same build after the
+release run. The figures below come from run 022 at commit `8e12f3c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +22.5 ps at SS after the swaps, +199.2 ps at TT, +249.6 ps at FF, extracted parasitics | run 021, sign-off `slack` |
-| Hold, uncertainty 8 ps | no violation, also at FF | +14.5 ps at SS, +17.6 ps at TT, +8.1 ps at FF, both modes | run 021, sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 28.8 ps at SS, 20.4 ps at TT, 15.8 ps at FF (core_clk) | run 021, sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 47.9 ps | run 021, sign-off `clocks` |
-| Data slew | 320 ps | none over (287.6 ps at SS) | run 021, sign-off `electrical` |
-| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 021, sign-off `routing` |
-| IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | run 021, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS, no open or short | run 021, sign-off `drc`, `lvs` |
-| Power | | 164.5 mW on the workload at TT, of which 145.7 mW macro estimates and 18.9 mW standard cells | run 021, sign-off `power` |
-| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | run 021, bench `test=workload` |
-| Latency, pin to pin | at most 395 cycles | 387 cycles | run 021, bench `test=workload` |
-| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | run 021, bench `test=workload` |
-| Size | about 48,000 cells planned | 64,956 cells synthesized, 66,044 standard cells placed and routed; planned size corrected in the specification | run 021, sign-off `size`, `placement` |
-| Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 49.8% routed | run 021, `make outline`, sign-off `goals` |
-| SLVT share | at most 32% of instances | 5.05% of standard cells | run 021, `make slvt` |
-| Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 021, `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.40% over 160 ps, tree 0.26% over 60 ps, global route 0.00% over 65 ps | run 021, `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | M2 to M6 within 3.1% in C, every layer within 0.2% in R; M7 C -8.3% on 24 nets (open) | run 021, `make rc-correlation` |
-| Idle power | at most 15% of full load, standard cells | 1.958 mW against 18.861 mW, 10.38% | run 021, `make idle-power` |
-| Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 021, sign-off `gatesim` |
-| Equivalence | final equals synthesized, and matches the RTL | both pass | run 021, sign-off `equiv`, `rtl` |
-| Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 021, sign-off `bench` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 021, sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | run 021, sign-off `mutants` |
-| Planted faults | each review hazard caught | 6 of 6 | run 021, sign-off `faults` |
-| Hand-off views | read back against the design | pass (worst ingress setup 319.7 of 499 ps) | run 021, `make handoff` |
+| Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +29.7 ps at SS after the swaps, +197.6 ps at TT, +248.7 ps at FF, extracted parasitics | run 022, sign-off `slack` |
+| Hold, uncertainty 8 ps | no violation, also at FF | +13.3 ps at SS, +19.4 ps at TT, +8.9 ps at FF, both modes | run 022, sign-off `slack` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.6 ps at SS, 21.1 ps at TT, 16.2 ps at FF (core_clk) | run 022, sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 47.9 ps | run 022, sign-off `clocks` |
+| Data slew | 320 ps | none over (289.7 ps at SS) | run 022, sign-off `electrical` |
+| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 022, sign-off `routing` |
+| IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | run 022, sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS, no open or short | run 022, sign-off `drc`, `lvs` |
+| Power | | 164.5 mW on the workload at TT, of which 145.7 mW macro estimates and 18.9 mW standard cells | run 022, sign-off `power` |
+| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | run 022, bench `test=workload` |
+| Latency, pin to pin | at most 395 cycles | 387 cycles | run 022, bench `test=workload` |
+| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | run 022, bench `test=workload` |
+| Size | about 48,000 cells planned | 64,956 cells synthesized, 66,046 standard cells placed and routed; planned size corrected in the specification | run 022, sign-off `size`, `placement` |
+| Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 49.8% routed | run 022, `make outline`, sign-off `goals` |
+| SLVT share | at most 32% of instances | 5.05% of standard cells | run 022, `make slvt` |
+| Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 022, `make scan-shift` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.38% over 160 ps, tree 0.31% over 60 ps, global route 0.00% over 65 ps | run 022, `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | every layer within 3.6% in C (M4 -3.6%, M7 -3.1%, M2 +1.5%) and 0.2% in R | run 022, `make rc-correlation` |
+| Idle power | at most 15% of full load, standard cells | 1.958 mW against 18.862 mW, 10.38% | run 022, `make idle-power` |
+| Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 022, sign-off `gatesim` |
+| Equivalence | final equals synthesized, and matches the RTL | both pass | run 022, sign-off `equiv`, `rtl` |
+| Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 022, sign-off `bench` |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 022, sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | run 022, sign-off `mutants` |
+| Planted faults | each review hazard caught | 6 of 6 | run 022, sign-off `faults` |
+| Hand-off views | read back against the design | pass (worst ingress setup 319.0 of 499 ps) | run 022, `make handoff` |
 | Protocol models | run clean | both pass, 6.0 and 3.8 million states | `make model` |
 
 ## What is closed and open
@@ -85,12 +79,29 @@ chains, the clock tree with its own macro and root buffers, group alignment
 and delay cells for hold, routing, the routed-block ECO of threshold swaps,
 net splits and hold buffers in reserve, fill and GDS, the hand-off views with
 their read-back and their `[[rebuilt]]` comparison, CI with coverage and
-mutants, the project's own checks, each seen to fail on a bad input, the
-sign-off of run 021, all three stage margins and the idle power (run 021).
+mutants, the project's own checks, each seen to fail on a bad input, and
+release 1.0 (run 022), in which the sign-off and every own check passed,
+the RC correlation of M7 among them.
 
-Open: the M7 capacitance of the RC correlation (8.3% below on 24 nets in run
-021), whose fix no run has judged yet, and release 1.0. The committed
-hand-off views are run 021's.
+Open: no sign-off item and no own check. These limits remain, each written
+down where it is measured:
+
+- The placement stage margin is 160 ps, 17.6% of the period, against an aim of
+  10%. Its 99th-percentile loss was 146.1 ps in run 022
+  (`runs/stage_margins.rst`).
+- The clock tree report reads 63.2 ps of slew at SS at one register-file clock
+  buffer (`macro_clkbuf_1/Y`). The sign-off limit of 60 ps applies at TT,
+  where the routed block reads 47.9 ps, and the SDC sets no clock-path
+  transition limit.
+- `fab_rst_n` reaches `ahb_hresp`, `ahb_hreadyout` and `ahb_hrdata` through
+  logic only. The views carry the arcs, which the chip must time (integration
+  notes, section Fabric reset to the AHB outputs).
+- Three mutants of the full draw and four of the control draw survive. The
+  verification document gives for each why no output that the interface
+  defines can change, and none has a proof of that.
+- The macro timing and power are the kit's typical-only stand-ins, so every
+  figure that rests on them is an estimate. Dynamic drop and current density
+  are not measured.
 
 ## Tools
 
@@ -115,10 +126,10 @@ installs the Debian packages it needs.
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff`, then their read-back |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
-The flow from RTL to GDS took 3 h 10 min on fourteen threads in run 021
-(`make signoff THREADS=14 CPU_SET=0-13`), 2 h 13 min of it in detailed route
-and the routed-block ECO with its net split, with 30.3 GB at its peak, the
-sign-off 30 min more and the own checks 20 min.
+The release run (run 022) took 3 h 13 min from RTL to the hand-off views on
+fourteen threads (`THREADS=14 CPU_SET=0-13`), 2 h 17 min of it in detailed
+route and the routed-block ECO with its net split, with 31.4 GB at its peak.
+The sign-off then took 33 min and the own checks 11 min.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
@@ -133,4 +144,4 @@ committed files.
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/verification.rst`: the test plan, figures and mutant survivors
 - `runs/README.rst`: the table of runs and a record of each
-- `handoff/`: the LEF and the slow and fast Liberty views of run 021's block, written by `make handoff`
+- `handoff/`: the LEF and the slow and fast Liberty views of release 1.0 (run 022), written by `make handoff`
