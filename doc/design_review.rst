@@ -4,7 +4,8 @@ Aucilla-TST design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and read only the statement of work and the plan. Each finding below was
 worked through with a concrete case, and the plan carries each fix. A second
-reading of the plan added findings S1 to S4. The last column names the bench
+reading of the plan added findings S1 to S4. Finding E1 comes from chip
+integration of release 1.0 and is fixed by the functional ECO of release 1.1. The last column names the bench
 run (``test=NAME``) or flow run that covers each finding, as listed in the
 Aucilla-TST verification document.
 
@@ -97,3 +98,8 @@ Aucilla-TST verification document.
      - high
      - Once a swap is armed, no later request of any kind executes until the swap has taken effect.
      - ``test=swap`` (swap and clear in one write), message protocol model
+   * - E1
+     - Release 1.0 forces ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` idle from the ``fab_rst_n`` pin through gates. The chip must then time a path from its reset controller through the block into the AHB master in one ``fab_clk`` cycle (2,210 ps of 2,500 ps in run 022), and the views carry 66 combinational arcs from an input to outputs.
+     - medium
+     - The outputs are driven from the slave's registers only, which clear on the first ``fab_clk`` edge of the reset and then give the idle response. A write whose data phase ends on that edge is not executed.
+     - ``test=reset_fab`` (reset in an address phase, in a held write's data phase, in a read's data phase and in the first cycle of an ERROR, outputs checked on each edge), planted fault ``reset_outputs_from_pin``, hand-off read-back (no combinational arc from an input to an output)

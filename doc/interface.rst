@@ -35,7 +35,7 @@ Ports
    * - ``fab_rst_n``
      - in
      - ``fab_clk``
-     - AHB HRESETn, active low, asserted and released in step with ``fab_clk``.
+     - AHB HRESETn, active low, asserted and released in step with ``fab_clk``, and sampled on its rising edge.
    * - ``ing_data[511:0]``
      - in
      - ``core_clk``
@@ -381,7 +381,32 @@ while the logic behind it is in reset.
      - Unchanged. Traffic goes on.
    * - AHB
      - Every transfer gets ERROR until the fabric domain sees the core domain out of reset, at most 8 ``fab_clk`` cycles after ``core_rst_n`` rises. A write to ``REQUEST`` may then be held with a few wait states until the FIFO has left reset, and ends OKAY. A write that ends OKAY after ``core_rst_n`` falls but before the fabric domain sees the reset (about three ``fab_clk`` cycles) is discarded with the other unread requests.
-     - During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and nothing is accepted. A transfer may start in the first cycle after release. A write to ``REQUEST`` may then be held with wait states, at most 8 ``fab_clk`` cycles, until the FIFO has left reset, and ends OKAY.
+     - From the first ``fab_clk`` edge that samples ``fab_rst_n`` low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and nothing is accepted (see Fabric reset on the bus). A transfer may start in the first cycle after release. A write to ``REQUEST`` may then be held with wait states, at most 8 ``fab_clk`` cycles, until the FIFO has left reset, and ends OKAY.
+
+Fabric reset on the bus
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``fab_rst_n`` is sampled on the rising edge of ``fab_clk``, like every other
+AHB input, and the slave's outputs are driven from its registers alone. Call
+the first edge that samples ``fab_rst_n`` low edge 0.
+
+* Up to edge 0 the outputs are those of the transfer in progress, as if no
+  reset had come. A held write still shows its wait state, a read in its data
+  phase shows its data and an ERROR response shows its current cycle. The
+  master samples that response at edge 0.
+* A write to ``REQUEST`` whose data phase ends at edge 0 is not executed. It
+  is discarded with the other unread requests.
+* An address phase sampled at edge 0 is ignored, so it gets no data phase.
+* From edge 0 until the first edge that samples ``fab_rst_n`` high,
+  ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and ``ahb_hrdata`` is zero
+  on every edge. A two-cycle ERROR response that was in its first cycle at
+  edge 0 does not get its second cycle.
+* The first edge that samples ``fab_rst_n`` high may take an address phase,
+  as after any reset.
+
+So the idle response takes effect one ``fab_clk`` edge after ``fab_rst_n``
+falls, and ``fab_clk`` must run while ``fab_rst_n`` is low. Before that
+first edge of a reset at power-up the outputs are unknown.
 
 Each reset is carried into the other domain through a synchronizer that
 synchronizes both its assertion and its release, and the FIFO pointers and the

@@ -67,10 +67,9 @@ Every crossing has a ``set_max_delay`` of 909 ps from its launching
 registers to the synchronizer's first stage or the FIFO read register, with
 the clock latencies ignored and the hold check dropped, so the bound survives
 in every mode. ``fab_rst_n`` is timed as a register output of the AHB
-system's reset controller, 500 ps into the cycle, because it reaches
-``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_hrdata`` through logic only and
-could not meet the 1.25 ns AHB budget. Registering those outputs' reset term
-would remove that path. ``core_rst_n`` has a 909 ps bound into its
+system's reset controller, 500 ps into the cycle. From release 1.1 on it
+reaches only the D inputs of fabric-side registers, as their synchronous
+reset, and no output. ``core_rst_n`` has a 909 ps bound into its
 synchronizer.
 
 Resets
@@ -103,6 +102,30 @@ reset. A write accepted in that window is discarded with the other unread
 requests, and nothing of it persists. The status snapshot register has no
 reset, because it must stay still while the fabric side may be capturing it. The minimum reset lengths in the
 interface document cover this round trip inside the reset.
+
+The AHB outputs are driven from the slave's registers alone
+(``error_first_q``, ``error_second_q``, ``write_phase_q``, ``hrdata_q``, the
+FIFO pointers and synchronizers, and the armed status bit), through the gates
+of the output stage. The registers clear on the first ``fab_clk`` edge that
+samples ``fab_rst_n`` low, and their reset state is the idle response, so no
+separate reset term is needed. Release 1.0 forced the outputs from the pin
+through gates. That put a path from the chip's reset controller through the
+block into the AHB master's registers in one ``fab_clk`` cycle (2,210 ps of
+2,500 ps in run 022), which the chip would have had to time. Now
+``fab_rst_n`` needs only the setup and hold of the slave's registers, like any
+AHB input. The write into the request FIFO is closed by ``fab_rst`` in the
+slave, so a write whose data phase ends on that first edge is not executed.
+
+The chip's reset controller must therefore guarantee three things:
+
+* ``fab_rst_n`` comes from a register on ``fab_clk``, within the 500 ps input
+  budget, because it is sampled like any other AHB input.
+* ``fab_clk`` runs while ``fab_rst_n`` is low, for at least the minimum reset
+  length. The outputs go idle one ``fab_clk`` edge after ``fab_rst_n`` falls
+  and stay unknown at power-up until that edge.
+* The AHB master and the interconnect are reset by the same HRESETn, so that
+  the response of the transfer in progress, which the slave still shows up to
+  that edge, is not taken as the start of a new one.
 
 Pipeline
 --------
@@ -728,3 +751,10 @@ its tests:
 Run 009 was built from commit ``28d1221``, which has the first two changes
 and not the later ones. Run 011 was built from commit ``e89b815``, which has
 the first three.
+
+Release 1.1 is a functional ECO on release 1.0. ``rtl/`` and the flow stay as
+release 1.0 has them, so that ``make`` rebuilds release 1.0's routed block.
+The change is the patch ``eco/rtl.patch``, which ``make eco-sources`` applies to
+a copy under ``build/eco/``. It drives the AHB outputs from the slave's
+registers (see Resets) and changes nothing else. The ECO script copies the new
+output cones into the routed block, as the flow's README describes.

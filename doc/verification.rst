@@ -12,6 +12,13 @@ keeps its own record of every sampled ingress word, and checks every output
 in every cycle against the model's tables and the rules of the interface
 document.
 
+Release 1.1 changes the AHB outputs' reset behaviour by a functional ECO, so
+its RTL and bench are release 1.0's with the patches ``eco/rtl.patch`` and
+``eco/tb.patch``. ``make eco-sources`` writes the patched copies to
+``build/eco/``, and ``signoff/aucilla_tst_eco.toml`` signs them off with the
+same runs. The checks below are those of release 1.1 unless a line says
+otherwise.
+
 Running the checks
 ------------------
 
@@ -178,8 +185,15 @@ Test plan
    * - ``reset_fab``
      - Fabric reset at its minimum length in mid-traffic (traffic goes on) and
        in mid-provisioning (unread requests are written again), a write in the
-       first cycle after it, transfers offered during the reset.
-     - R7, R8
+       first cycle after it, transfers offered during the reset. Then the reset
+       in the middle of a transfer, with the outputs checked on the edge before
+       the first reset edge, on that edge, on every reset edge and on the
+       release edge: in the address phase of a CONFIG read behind a write that
+       ends on that edge (the write must not execute), in the data phase of a
+       write held by a full FIFO, in the data phase of a CONFIG read (the data
+       is taken on that edge) and in the first cycle of an ERROR response (no
+       second cycle follows). The STATUS counts then show which requests ran.
+     - R7, R8, E1
    * - ``reset_both``
      - A random start with both resets at their minimum length, both resets
        together during the replay of a swap and in mid-provisioning, a reset in
@@ -379,8 +393,8 @@ The sign-off's faults check plants each hazard of the Aucilla-TST design
 review, and a late load of the held enable slot after a swap from an empty
 configuration, in a copy of the project. The bench run named for each must
 fail on it while it passes on the clean copy. Each fault is a short patch in
-``tests/faults`` and a ``[[fault]]`` entry in ``signoff/aucilla_tst.toml``. You
-run them with ``signoff run signoff/aucilla_tst.toml --only project``, which
+``tests/faults`` and a ``[[fault]]`` entry in ``signoff/aucilla_tst_eco.toml``. You
+run them with ``signoff run signoff/aucilla_tst_eco.toml --only project``, which
 builds the bench once for each patch and takes about seven minutes on three
 cores.
 
@@ -430,8 +444,20 @@ cores.
      - ``swap``
      - caught (missing words in the first slots after the swap)
 
+   * - ``reset_outputs_from_pin``
+     - E1
+     - Release 1.0's AHB outputs, forced idle from the ``fab_rst_n`` pin through
+       gates in the cycle before the first reset edge. The patch applies to the
+       patched copy in ``build/eco``.
+     - ``reset_fab``
+     - caught (edge 0 shows the idle response in a held write, a read and an
+       ERROR)
+
+For release 1.1 the first six patches still apply to ``rtl/``, and the fault's
+build step (``make -B eco-sources``) applies the release 1.1 patches on top.
+
 Every fault is caught, so there is no miss to list. The last run of the check
-gave ``PASS faults 6 of 6 items passed``.
+gave ``PASS faults 6 of 6 items passed`` for release 1.0.
 
 A zero-delay simulation cannot show the partial pointer clear that S1
 describes, because every bit of a register sees a reset at the same edge. It
