@@ -61,6 +61,8 @@ vectors:
 slots48:
 	TB_BUILD=$(TB_BUILD) tests/slots48/run.sh
 
-# Four-state reset simulation in Icarus
-four-state:
-	tests/four_state/run.sh
+# Four-state reset simulation in Icarus, on release 1.1's RTL
+FOUR_STATE_FILES ?= build/eco/READY
+
+four-state: eco-sources
+	tests/four_state/run.sh $(FOUR_STATE_FILES)
