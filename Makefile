@@ -59,7 +59,7 @@ OWN_CHECK_FILES := NETLIST=$(ECO_FINAL)/6_final.v SLVT_ODB=$(ECO_FINAL)/6_final.
 	FINAL_ODB=$(ECO_FINAL)/6_final.odb FINAL_SPEF=$(ECO_FINAL)/6_final.spef IDLE_RESULTS=$(CURDIR)/$(ECO_FINAL) \
 	IDLE_SIGNOFF=$(CURDIR)/build/signoff/$(DESIGN)-eco
 
-signoff: handoff
+signoff: eco-handoff
 	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks $(OWN_CHECK_FILES) || status=1; \
 	exit $$status

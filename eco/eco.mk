@@ -57,6 +57,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/cones.tcl $(ECO_START) $(ECO_DIR)/fu
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
 		ECO_START=$(ECO_START) ECO_CONES=$< CORNERS="slow fast"
 
-eco-finish: $(ECO_RESULTS)/6_1_fill.odb
+eco-finish: finish $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# Release 1.1's hand-off views and their read-back
+eco-handoff: eco-finish
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=eco handoff-views

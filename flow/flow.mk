@@ -96,10 +96,23 @@ report-hold-buffers: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the mode SDCs, then their read-back
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK ?= $(FLOW_BUILD)/objects/asap7/aucilla_tst/$(VARIANT)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func scan_shift
 HANDOFF_VIEWS = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/views.tcl LOG_DIR=$(HANDOFF_DIR)/logs \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(PROJECT_ROOT)/constraints/func.sdc FLOW_SCAN_FREE=0
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	FLOW_SCAN_FREE=0
+HANDOFF_MODE_SDC = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/mode_sdc.tcl LOG_DIR=$(HANDOFF_DIR)/logs \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CONSTRAINTS=$(PROJECT_ROOT)/constraints
+
+# The read-back loads the kit as the flow sets it up, so it takes the file lists from the flow's own makefile.
+KIT_FILES = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 READBACK = taskset -c $(CPU_SET) openroad -python -no_splash -exit $(FLOW_DIR)/handoff/readback.py \
-	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --pins $(FLOW_DIR)/floorplan/pins.tcl
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --pins $(FLOW_DIR)/floorplan/pins.tcl \
+	--lef $(call KIT_FILES,SC_LEF) $(call KIT_FILES,ADDITIONAL_LEFS) \
+	--liberty-slow $(call KIT_FILES,SLOW_LIB_FILES) --liberty-typical $(call KIT_FILES,TYPICAL_LIB_FILES) \
+	--liberty-fast $(call KIT_FILES,FAST_LIB_FILES) \
+	--work $(HANDOFF_WORK) --jobs $(THREADS)
 
 .PHONY: handoff-views test-handoff-readback
 
@@ -107,13 +120,21 @@ handoff: finish
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=$(VARIANT) handoff-views
 
 # The views of an existing routed block, without rebuilding it
+# Each corner is written in an openroad run of its own, because with several corners loaded the fast view
+# gets the slow delays, and each mode SDC is resolved at one corner alone, as the sign-off times it.
 handoff-views:
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	rm -f $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/scan_shift.sdc $(HANDOFF_DIR)/func_views_*.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_MODE_SDC) RUN_LOG_NAME_STEM=sdc_$${mode}_$$corner CORNERS=$$corner HANDOFF_MODE=$$mode || exit 1; \
+	  done; \
+	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/aucilla_tst.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/aucilla_tst.spef
-	cp $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/scan_shift.sdc $(HANDOFF_DIR)/
 	$(READBACK) --views $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/logs/readback.log
 	ls -l $(HANDOFF_DIR)
 

@@ -2,14 +2,20 @@
 """Aucilla-TST hand-off read-back"""
 
 import argparse
+import os
 import re
+import shutil
+import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from openroad import Design, Tech
 
 DESIGN = "aucilla_tst"
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "scan_shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 
@@ -32,8 +38,14 @@ AHB_DELAY = 1250.0
 EGRESS_LOAD = 5.0
 AHB_LOAD = 10.0
 
-# Outputs that fab_rst_n reaches through logic only
-RESET_OUTPUTS = re.compile(r"^(ahb_hresp|ahb_hreadyout|ahb_hrdata\[\d+\])$")
+# Arc types that Liberty counts as combinational, a missing timing_type among them
+COMBINATIONAL = ("combinational", "combinational_rise", "combinational_fall")
+
+# Commands that read a file or the environment, at the start of a command
+FILE_READS = re.compile(r"(?:^|[\[;{])\s*(source|include|open|exec|load|file|glob|package|read_\w+)\b|(env\()")
+
+# Read-back of one SDC, in a fresh openroad
+CHECK_SDC = Path(__file__).with_name("check_sdc.tcl")
 
 # The slave decodes a transfer from HTRANS[1] alone, so HTRANS[0] drives nothing and has no arc. Its arcs are
 # asked for again as soon as the netlist connects it.
@@ -265,19 +277,90 @@ def read_arrivals(path):
     return arrivals
 
 
+def sdc_reads_nothing(path):
+    """True where no command of the SDC reads a file or the environment; comment lines are skipped"""
+    clean = True
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        for found in FILE_READS.finditer(line):
+            what = f"reads a file ({found.group(1)})" if found.group(1) else "reads the environment"
+            clean = report(path.name, False, f"line {number} {what}: {line.strip()}") and clean
+    if clean:
+        report(path.name, True, "no command reads a file or the environment")
+    return clean
+
+
+def check_sdc(path, corner, arcs, log):
+    """Read the SDC back in a fresh openroad and return its exit status and output lines"""
+    environment = dict(os.environ,
+                       CHECK_SDC=str(path), CHECK_DESIGN=DESIGN, CHECK_NETLIST=str(netlist_path),
+                       CHECK_SPEF=str(spef_path), CHECK_WORK=str(arguments.work),
+                       CHECK_LEFS=" ".join(str(lef) for lef in [arguments.tech_lef, *arguments.lef]),
+                       CHECK_LIBS=" ".join(str(lib) for lib in getattr(arguments, f"liberty_{corner}")),
+                       CHECK_ARCS=" ".join(f"{{{source}}} {{{target}}}" for source, target in arcs))
+    print(f"readback: {path.name}: reading back with the netlist, the SPEF and the kit at {corner}", flush=True)
+    started = time.monotonic()
+    with open(log, "w") as output:
+        status = subprocess.run([shutil.which("openroad"), "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 str(CHECK_SDC)], env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
+    print(f"readback: {path.name}: openroad ended with status {status} after {time.monotonic() - started:.0f} s, "
+          f"log {log}", flush=True)
+    return status, log.read_text().splitlines()
+
+
+def judge_sdc(path, status, lines):
+    """Failures of one SDC read-back; returns the arcs that it classified"""
+    kinds = {}
+    reading = False
+    done = False
+    for line in lines:
+        if line.startswith("check_sdc: reading "):
+            reading = True
+        elif re.search(r"\[(WARNING|ERROR) |^(Warning|Error): ", line):
+            report(path.name, False, f"{'while reading or timing the SDC' if reading else 'while loading'}: {line}")
+        elif line.startswith("check_sdc: error: ") or line.startswith("check_sdc: missing: "):
+            report(path.name, False, line.split(": ", 2)[2])
+        elif line.startswith("check_sdc: setup: "):
+            report(path.name, False, f"check_setup: {line.split(': ', 2)[2]}")
+        elif line.startswith("check_sdc: arc: "):
+            source, target, kind = line.split(": ", 2)[2].split()
+            kinds[(source, target)] = kind
+        elif line.startswith("check_sdc: done"):
+            done = True
+        elif line.startswith("check_sdc: "):
+            print(f"readback: {path.name}: {line.split(': ', 1)[1]}", flush=True)
+    report(path.name, status == 0 and done, f"read-back {'completed' if done else 'did not complete'}, "
+           f"exit status {status}")
+    return kinds
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--views", required=True, type=Path)
 parser.add_argument("--tech-lef", required=True, type=Path)
 parser.add_argument("--pins", required=True, type=Path)
+parser.add_argument("--lef", required=True, type=Path, nargs="+", help="the kit's cell LEFs and the macros' LEFs")
+for corner in CORNERS:
+    parser.add_argument(f"--liberty-{corner}", required=True, type=Path, nargs="+",
+                        help=f"the kit's Liberty at the {corner} corner, with the macros' models")
+parser.add_argument("--work", required=True, type=Path, help="folder for the SDC read-backs' logs and Liberty copies")
+parser.add_argument("--jobs", type=int, default=1, help="SDC read-backs run at once")
 arguments = parser.parse_args()
 
 # Check the files
 lef_path = arguments.views / f"{DESIGN}.lef"
 netlist_path = arguments.views / f"{DESIGN}.v"
+spef_path = arguments.views / f"{DESIGN}.spef"
 liberty_paths = {corner: arguments.views / f"{DESIGN}_{corner}.lib" for corner in CORNERS}
-arrival_path = arguments.views / "clock_arrival_slow.tsv"
+arrival_paths = {corner: arguments.views / f"clock_arrival_{corner}.tsv" for corner in CORNERS}
+sdc_paths = {(mode, corner): arguments.views / f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS}
 present = {path: need_file(path) for path in
-           [arguments.tech_lef, arguments.pins, lef_path, netlist_path, arrival_path, *liberty_paths.values()]}
+           [arguments.tech_lef, arguments.pins, lef_path, netlist_path, spef_path, *arrival_paths.values(),
+            *liberty_paths.values(), *sdc_paths.values()]}
+kit = [*arguments.lef, *[lib for corner in CORNERS for lib in getattr(arguments, f"liberty_{corner}")]]
+missing = [path for path in kit if not path.is_file()]
+report("kit", not missing, f"{len(kit) - len(missing)} of {len(kit)} LEF and Liberty files present"
+       + "".join(f", {path} missing" for path in missing))
 
 # Read the netlist
 netlist = read_netlist(netlist_path) if present[netlist_path] else {}
@@ -367,11 +450,13 @@ for name, use in SUPPLIES.items():
            f"must be {use} on {SUPPLY_LAYER}")
 
 # Timing model pins against the netlist
-arrivals = read_arrivals(arrival_path) if present[arrival_path] else {}
-for clock in ("core_clk", "fab_clk"):
-    if clock not in arrivals:
-        report("arrival", False, f"no mean arrival of {clock}")
-reset_delays = {}
+arrivals = {}
+for corner, path in arrival_paths.items():
+    arrivals[corner] = read_arrivals(path) if present[path] else {}
+    for clock in ("core_clk", "fab_clk"):
+        if clock not in arrivals[corner]:
+            report("arrival", False, f"no mean arrival of {clock} at {corner}")
+combinational = {corner: [] for corner in CORNERS}
 worst = {}
 for corner, path in liberty_paths.items():
     if not present[path]:
@@ -435,12 +520,12 @@ for corner, path in liberty_paths.items():
             if budget is None or corner != "slow":
                 report(f"{corner} arc", True, f"{name} {kind} {clock} {value:.1f} ps")
                 continue
-            if clock not in arrivals:
+            if clock not in arrivals["slow"]:
                 report(f"{corner} budget", False, f"{name} {kind} {value:.1f} ps, no mean arrival of {clock}")
                 continue
             # The model's setup counts from the clock port, less the insertion delay, and its clock-to-output
             # counts from the clock port with the insertion delay, so both move by the mean arrival.
-            mean = arrivals[clock]
+            mean = arrivals["slow"][clock]
             if kind == "setup_rising":
                 counted = value + mean
                 formula = f"{value:.1f} + {mean:.1f}"
@@ -453,19 +538,50 @@ for corner, path in liberty_paths.items():
             if group not in worst or counted > worst[group][0]:
                 worst[group] = (counted, name)
 
-    # Reset through logic to the AHB outputs
-    for name in sorted(pin for pin in netlist if RESET_OUTPUTS.match(pin)):
-        value = worst_arc(pins, templates, name, "fab_rst_n", "combinational", ("cell_rise", "cell_fall"), AHB_LOAD)
-        if report(f"{corner} reset arc", value is not None,
-                  f"fab_rst_n to {name} {'%.1f ps at %.0f fF' % (value, AHB_LOAD) if value is not None else 'missing'}"):
-            reset_delays.setdefault(corner, []).append(value)
+    # Collect the combinational arcs from an input to an output
+    for name, entry in sorted(pins.items()):
+        if entry["direction"] != "output":
+            continue
+        for related, kind, _ in entry["arcs"]:
+            for source in (related or "").split():
+                if kind in COMBINATIONAL and pins.get(source, {}).get("direction") == "input":
+                    combinational[corner].append((source, name))
+    print(f"readback: {corner}: {len(combinational[corner])} combinational arcs from an input to an output",
+          flush=True)
+
+# Read back each SDC that reads nothing outside itself
+# The functional read-back of each corner also traces that corner's combinational arcs through the netlist.
+readable = [key for key, path in sdc_paths.items() if present[path] and sdc_reads_nothing(path)]
+classified = {}
+if present[netlist_path] and present[spef_path] and not missing:
+    arguments.work.mkdir(parents=True, exist_ok=True)
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        runs = {(mode, corner): pool.submit(check_sdc, sdc_paths[mode, corner], corner,
+                                            combinational[corner] if mode == "func" else [],
+                                            arguments.work / f"check_{mode}_{corner}.log")
+                for mode, corner in readable}
+    for (mode, corner), run in runs.items():
+        kinds = judge_sdc(sdc_paths[mode, corner], *run.result())
+        if mode == "func":
+            classified[corner] = kinds
+else:
+    report("sdc", False, "no SDC read back, because the netlist, the SPEF or a kit file is missing")
+
+# Fail each combinational arc unless its paths all run through a register's asynchronous clear or preset
+for corner in CORNERS:
+    for source, target in combinational[corner]:
+        kind = classified.get(corner, {}).get((source, target))
+        detail = {"clear": "passes only through an asynchronous clear or preset",
+                  "logic": "is combinational, through logic in the netlist",
+                  "none": "is combinational, with no path in the netlist",
+                  None: "is combinational and was not classified"}[kind]
+        report(f"{corner} arc", kind == "clear", f"{source} to {target} {detail}")
 
 # Summary
 for (interface, kind, budget), (counted, name) in sorted(worst.items()):
     print(f"readback: worst {interface} {kind} at slow: {counted:.1f} ps at {name}, budget {budget:.0f} ps", flush=True)
-for corner, delays in reset_delays.items():
-    print(f"readback: fab_rst_n to the AHB outputs at {corner}: {len(delays)} arcs, "
-          f"{min(delays):.1f} to {max(delays):.1f} ps at {AHB_LOAD:.0f} fF", flush=True)
+for corner, arcs in combinational.items():
+    print(f"readback: combinational arcs from an input to an output at {corner}: {len(arcs)}", flush=True)
 if failures:
     print(f"readback: FAIL, {len(failures)} failure(s)", flush=True)
     for failure in failures:

@@ -14,7 +14,8 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if { [llength $kept] == [llength $lines] } {
   error "views: $::env(HANDOFF_SDC) has no set_driving_cell line to drop"
 }
-set view_sdc $views/func_views_$::env(CORNERS).sdc
+file mkdir $::env(HANDOFF_WORK)
+set view_sdc $::env(HANDOFF_WORK)/func_views_$::env(CORNERS).sdc
 set sdc_file [open $view_sdc w]
 puts -nonewline $sdc_file [join $kept "\n"]
 close $sdc_file
