@@ -194,6 +194,11 @@ the earliest and latest arrival as clock-tree path arcs.
      - 320.7 to 393.5 ps
      - run 022, hand-off views
    * - ``core_clk``
+     - TT
+     - 274.3 ps
+     - 240.3 to 297.3 ps
+     - run 022's routed block, typical view
+   * - ``core_clk``
      - FF
      - 222.7 ps
      - 193.6 to 241.6 ps
@@ -203,6 +208,11 @@ the earliest and latest arrival as clock-tree path arcs.
      - 184.8 ps
      - 173.1 to 194.4 ps
      - run 022, hand-off views
+   * - ``fab_clk``
+     - TT
+     - 137.5 ps
+     - 128.7 to 144.3 ps
+     - run 022's routed block, typical view
    * - ``fab_clk``
      - FF
      - 110.6 ps
@@ -216,9 +226,8 @@ the earliest and latest arrival as clock-tree path arcs.
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
-the sign-off timing. The views hold no typical corner, so the insertion delay
-at TT is not measured there. Each clock pin presents about 2.4 fF at SS and
-2.8 fF at FF (pin capacitance in the views of run 022).
+the sign-off timing. Each clock pin presents about 2.4 fF at SS, 2.5 fF at TT
+and 2.8 fF at FF (pin capacitance in the views of run 022's routed block).
 
 Resets
 ------
@@ -239,7 +248,8 @@ Resets
    * - ``fab_rst_n``
      - ``fab_clk``
      - the AHB system's HRESETn, asserted and released in step with
-       ``fab_clk`` and used inside without a synchronizer
+       ``fab_clk``, sampled on its rising edge and used inside without a
+       synchronizer
      - 8 ``fab_clk`` cycles with both clocks running
 
 Keep both clocks running through each reset, because each reset is carried
@@ -354,49 +364,33 @@ port has 4 ns of the 10 ns period outside the block.
 Fabric reset to the AHB outputs
 -------------------------------
 
-While ``fab_rst_n`` is low, the slave holds ``ahb_hreadyout`` high,
-``ahb_hresp`` low and ``ahb_hrdata`` at zero. The block does this in logic
-straight from the pin, so ``fab_rst_n`` reaches the three outputs through
-gates only, and the Liberty models carry 66 combinational arcs from
-``fab_rst_n`` to ``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_hrdata[63:0]``.
-Registering the outputs' reset term would remove this path, but the RTL was
-frozen, so the block gives the arc instead and you must time the path from
-your reset controller.
+From release 1.1 on, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` are
+driven from the slave's registers through their output gates alone, and no
+input reaches an output through gates. ``fab_rst_n`` is sampled on the rising
+edge of ``fab_clk`` like the other AHB inputs, and the outputs give the idle
+response (``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``ahb_hrdata`` zero)
+from the first edge that samples it low until the first edge that samples it
+high. Up to that first edge they still show the transfer in progress. The
+interface document, section Fabric reset on the bus, gives the outcome of a
+transfer that meets the reset.
 
-.. list-table:: ``fab_rst_n`` to the AHB outputs, at 10 fF
-   :header-rows: 1
+Your reset controller must provide the following:
 
-   * - Arc
-     - SS
-     - FF
-     - Source
-   * - to ``ahb_hresp``
-     - 434.6 ps
-     - 214.5 ps
-     - run 022, hand-off views
-   * - to ``ahb_hreadyout``
-     - 381.4 ps
-     - 189.3 ps
-     - run 022, hand-off views
-   * - to ``ahb_hrdata[63:0]``
-     - 322.4 to 460.0 ps
-     - 148.8 to 228.0 ps
-     - run 022, hand-off views
-   * - Worst path with 500 ps in and 1,250 ps out
-     - 2,210.0 ps of the 2,500 ps cycle
-     -
-     - run 022, hand-off views
+* ``fab_rst_n`` from a register on ``fab_clk``. The block's constraints take
+  it 500 ps after the mean ``fab_clk`` arrival, and it has setup and hold arcs
+  to ``fab_clk`` like any other AHB input.
+* ``fab_clk`` running while ``fab_rst_n`` is low. The shortest reset is 8
+  ``fab_clk`` cycles with both clocks running (see Resets). At power-up the
+  outputs are unknown until the first ``fab_clk`` edge of the reset.
+* The same HRESETn on the AHB master and the interconnect, so that nothing
+  takes the response of the cycle before that first edge as a new transfer.
 
-The block's constraints take ``fab_rst_n`` as the output of a register in the
-AHB system's reset controller, 500 ps after the mean ``fab_clk`` arrival, and
-the AHB outputs with their usual 1,250 ps output delay. In your timing the
-path runs from that register through the block into the registers of the AHB
-master that sample the response, in one ``fab_clk`` cycle. Only the sum
-counts. If ``fab_rst_n`` reaches the block later than 500 ps after the mean
-arrival, you can take the difference from the response path, or the other
-way round. The FF arcs
-give the shortest path for the hold check. ``fab_rst_n`` also has setup and
-hold arcs to ``fab_clk`` for the registers that it resets.
+The Liberty views of release 1.1 hold no arc of ``timing_type :
+combinational``. The read-back fails on any such arc (see Hand-off views).
+Release 1.0 forced the outputs from the pin through gates and its views carried
+66 combinational arcs from ``fab_rst_n`` to the three outputs, 322.4 to 460.0
+ps at SS (run 022). If you integrated release 1.0, drop the timing of that
+path when you take release 1.1.
 
 Power
 -----
@@ -616,36 +610,235 @@ implementation flow guide.
      - abstract of 154 x 216 um with M1 to M9 blocked over the whole area,
        signal pins on M4 (west and east) and M5 (north and south), VDD and
        VSS on M9
-   * - ``aucilla_tst_slow.lib``, ``aucilla_tst_fast.lib``
-     - timing model of the functional mode at SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C), in ps and fF, each written by an openroad run that
-       loads only its own corner. The arcs include the block's clock tree but not
-       the 5% derate and clock uncertainty of the sign-off timing, and no
-       port driver. ``scan_mode`` and ``scan_en`` are held low, so the scan
-       inputs carry no arcs.
+   * - ``aucilla_tst_slow.lib``, ``aucilla_tst_typical.lib``,
+       ``aucilla_tst_fast.lib``
+     - timing models of the functional mode at SS, TT and FF (see Timing
+       models)
    * - ``aucilla_tst.v``
      - netlist of the routed block, with the scan chains stitched
    * - ``aucilla_tst.spef``
      - parasitics from the flow's extraction
-   * - ``func.sdc``, ``scan_shift.sdc``
-     - the block's mode constraints, which read the sign-off command's SDC
-       procedures for the mean clock arrival, so they serve to time the block
-       alone with its netlist and SPEF
-   * - ``clock_arrival_slow.tsv``, ``clock_arrival_fast.tsv``
+   * - ``func_slow.sdc``, ``func_typical.sdc``, ``func_fast.sdc``
+     - constraints of the functional mode at SS, TT and FF (see Mode
+       constraints)
+   * - ``scan_shift_slow.sdc``, ``scan_shift_typical.sdc``,
+       ``scan_shift_fast.sdc``
+     - constraints of the scan shift mode at SS, TT and FF
+   * - ``clock_arrival_slow.tsv``, ``clock_arrival_typical.tsv``,
+       ``clock_arrival_fast.tsv``
      - mean clock arrival at the registers of each clock, in ps
 
-The target ends with a read-back of the abstract and both models against the
-netlist, the floorplan and the port budgets, which prints each figure that it
-compares and ends with ``readback: PASS``. The views of runs 017, 018, 020, 021 and 022 passed it. The LEF and
-Liberty files committed in ``handoff/`` are those of release 1.0, and the
-sign-off's ``rebuilt`` check of run 022 found them equal to the views of the
-block that it rebuilt.
+The LEF and the slow and fast Liberty files committed in ``handoff/`` are
+those of release 1.0, and the sign-off's ``rebuilt`` check of run 022 found
+them equal to the views of the block that it rebuilt.
+
+Timing models
+~~~~~~~~~~~~~
+
+The three Liberty models describe the functional mode of the block at the
+corners of the sign-off, in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Conditions
+   * - ``aucilla_tst_slow.lib``
+     - SS
+     - 0.63 V, 100 C
+   * - ``aucilla_tst_typical.lib``
+     - TT
+     - 0.70 V, 25 C
+   * - ``aucilla_tst_fast.lib``
+     - FF
+     - 0.77 V, 0 C
+
+Each model is written by an openroad run that loads only its own corner,
+because with several corners loaded the fast model gets the slow delays. The
+arcs include the block's clock tree but not the 5% derate and clock
+uncertainty of the sign-off timing, and no port driver. ``scan_mode`` and
+``scan_en`` are held low, so the scan inputs carry no arcs.
+
+A model must hold no combinational arc from an input to an output, so that
+every path across the block boundary starts or ends at a register. An arc
+whose paths in the netlist all run through the asynchronous clear or preset
+of a register is not combinational and is accepted. The models of release 1.0
+carry the 66 arcs from ``fab_rst_n`` given under Fabric reset to the AHB
+outputs, at each corner, so their read-back fails on them.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+The SDC files hold the constraints of ``constraints/func.sdc`` and
+``constraints/scan_shift.sdc`` as the sign-off timed them, one file for each
+mode and corner. They source no file and read no environment variable, so
+you can read them in a fresh openroad or sta run with nothing but the
+hand-off netlist, the SPEF, the kit's Liberty and LEF and the macros' Liberty
+and LEF. ``flow/handoff/mode_sdc.tcl`` writes them from the mode SDCs and
+changes three things in the text:
+
+* It drops the line that sources the sign-off command's SDC procedures.
+* It keeps the case analysis on ``scan_en`` in the functional mode, which the
+  sign-off applies and the implementation flow leaves out
+  (``FLOW_SCAN_FREE``).
+* It replaces each ``at_mean_arrival`` call with the words that the call gave
+  at that corner, ``-clock CLOCK -reference_pin PIN``.
+
+Every other line, comment and exception reason is that of the source, and
+the first line names the source file and the corner. The files depend only on
+the routed block, so a second run on the same block writes them again byte
+for byte.
+
+Each port budget counts from the clock arrival at one register clock pin,
+the one nearest the clock's mean arrival at the registers. The sign-off picks
+that pin in a run of its own at each corner, with that corner alone loaded,
+and the generator does the same, so the pin can differ between corners and
+each corner has its own file. Use the file of the corner that you time. A
+reference pin is used rather than the mean arrival as a number, because your
+timer then takes the arrival at that pin with the corner's delays and the
+derates of the SDC, as the sign-off did. In release 1.0 both modes count
+from the same pins.
+
+.. list-table:: Reference pins of release 1.0
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Corner
+     - ``core_clk``
+     - ``fab_clk``
+   * - SS
+     - ``u_path_assign.output_busy_q[5][27]$_SDFF_PP0_/CLK``
+     - ``u_req_fifo.entry_q[285]$_SDFFE_PP0P_/CLK``
+   * - TT
+     - ``u_path_assign.candidate_q[9]$_SDFFE_PP0P_/CLK``
+     - ``u_req_fifo.entry_q[328]$_SDFFE_PP0P_/CLK``
+   * - FF
+     - ``u_path_assign.output_busy_q[6][67]$_SDFF_PP0_/CLK``
+     - ``u_req_fifo.entry_q[471]$_SDFFE_PP0P_/CLK``
+
+The files do not set the clocks propagated, so set them after ``read_sdc``.
+For example, to time the functional mode at SS in sta from the hand-off
+folder:
+
+.. code-block:: tcl
+
+   set kit /opt/orfs/flow/platforms/asap7/lib/NLDM
+   foreach group {AO INVBUF OA SEQ SIMPLE} {
+     foreach vt {LVT RVT SLVT} {
+       read_liberty [glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+     }
+   }
+   read_liberty $kit/fakeregfile_128x64.lib
+   read_liberty $kit/fakeram7_128x64.lib
+   read_verilog aucilla_tst.v
+   link_design aucilla_tst
+   read_spef aucilla_tst.spef
+   read_sdc func_slow.sdc
+   set_propagated_clock [all_clocks]
+   report_checks -path_delay min_max
+
+In openroad, read the kit's technology and cell LEFs and the macros' LEFs
+before ``read_verilog``. sta makes black boxes of the fill, decap and tap
+cells, which have no Liberty, and warns about each of them.
+
+The scan shift mode needs one change to the kit's sequential Liberty. The
+clock arc of each ICG cell carries the condition
+``when : "(ENA) + (!ENA * SE)";``, and with SE held at 1 OpenSTA then passes
+no rising edge through the gate, so every register behind a clock gate is
+left unclocked. Read the scan shift files with a copy of each sequential
+Liberty file without that line in the gate's combinational arc, as the
+sign-off does. ``read_kit_liberty`` in ``flow/handoff/kit_liberty.tcl``
+writes such copies into a folder that you give it and reads them. The
+read-back uses them in both modes.
+
+.. list-table:: Worst slack of the SDCs read back on run 022's routed block
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Sign-off setup
+     - Sign-off hold
+   * - ``func``
+     - SS
+     - 29.7 ps
+     - 13.3 ps
+     - 29.7 ps
+     - 13.3 ps
+   * - ``func``
+     - TT
+     - 197.6 ps
+     - 19.4 ps
+     - 197.6 ps
+     - 19.4 ps
+   * - ``func``
+     - FF
+     - 248.7 ps
+     - 8.9 ps
+     - 248.7 ps
+     - 8.9 ps
+   * - ``scan_shift``
+     - SS
+     - 449.5 ps
+     - 13.3 ps
+     - 449.5 ps
+     - 13.3 ps
+   * - ``scan_shift``
+     - TT
+     - 590.2 ps
+     - 19.4 ps
+     - 590.2 ps
+     - 19.4 ps
+   * - ``scan_shift``
+     - FF
+     - 670.5 ps
+     - 8.9 ps
+     - 670.5 ps
+     - 8.9 ps
+
+The sign-off figures are those of run 022. With the kit's sequential Liberty
+as it ships, the scan shift mode at SS read 714.2 ps of setup and 39.4 ps of
+hold slack and left 15,905 endpoints unconstrained.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-views`` ends with a read-back, which prints each figure that
+it compares and ends with ``readback: PASS`` or with its ``FAIL`` lines. It
+compares the abstract and the three models with the netlist, the floorplan
+and the port budgets, as the implementation flow guide describes, and fails
+on any combinational arc of a model (see Timing models). It then reads each
+SDC in a fresh openroad with the hand-off netlist, the SPEF, the kit at the
+file's corner and the macros' models, times it as the sign-off does
+(propagated clocks, on-chip variation, recovery, removal and clock-gating
+checks), and fails on any of the following:
+
+* a command in the text that reads a file or the environment (``source``,
+  ``include``, ``open``, ``exec``, ``load``, ``file``, ``glob``,
+  ``package``, ``read_*`` or ``env(``), in which case the file is not read
+* an error or warning while the files are loaded or the SDC is read and
+  timed
+* an input without both a ``-max`` and a ``-min`` input delay, other than the
+  clock inputs and the inputs held by case analysis, or an output without
+  both output delays
+* any finding of ``check_setup``, such as an unconstrained endpoint or an
+  unclocked register
+
+On the views of release 1.0 the read-back fails on the 66 combinational arcs
+from ``fab_rst_n`` at each of the three corners and on nothing else.
+``make -f flow/flow.mk test-handoff-readback`` breaks a copy of the views in
+five ways (a pin moved to the wrong edge, a setup over its budget, a
+combinational arc added to the fast model, a ``source`` line in
+``scan_shift_slow.sdc`` and the budget of ``fab_rst_n`` taken out of
+``func_typical.sdc``) and passes only when the read-back fails on each.
 
 What the block does not provide
 -------------------------------
 
-* A typical-corner Liberty model, and any timing model of the scan shift mode.
-  Time the shift on the netlist with its SPEF and the shift constraints.
+* A timing model of the scan shift mode. Time the shift on the netlist with
+  its SPEF and the scan shift SDC of each corner.
 * Clock generation, clock switching for test, and a release synchronizer on
   ``fab_rst_n``. Your clock and reset controllers supply them.
 * The frame generator. ``ing_sof`` and ``ing_swap`` come from your chip,
