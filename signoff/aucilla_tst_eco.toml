@@ -15,7 +15,25 @@ gds = "build/flow/results/asap7/aucilla_tst/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/aucilla_tst/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds the output cones and removes the gates that fed the outputs from fab_rst_n"
+# The gates that fed the AHB outputs from fab_rst_n drive nothing after the ECO and are removed.
+except = ["_068702_", "_068703_", "_068704_", "_068705_", "_068706_", "_068707_", "_068708_", "_068709_",
+  "_068710_", "_068711_", "_068713_", "_068714_", "_068715_", "_068716_", "_068717_", "_068718_", "_068719_",
+  "_068720_", "_068721_", "_068722_", "_068724_", "_068725_", "_068726_", "_068727_", "_068728_", "_068729_",
+  "_068730_", "_068731_", "_068732_", "_068733_", "_068735_", "_068736_", "_068737_", "_068738_", "_068739_",
+  "_068740_", "_068741_", "_068742_", "_068743_", "_068744_", "_068746_", "_068747_", "_068748_", "_068749_",
+  "_068750_", "_068751_", "_068752_", "_068753_", "_068754_", "_068755_", "_068757_", "_068758_", "_068759_",
+  "_068760_", "_068761_", "_068762_", "_068763_", "_068764_", "_068765_", "_068766_", "_068767_", "_068768_",
+  "_068769_", "_116776_", "_116777_", "_116778_", "place11365"]
+reason = "the ECO replaces the AHB output cones, and the gates of the old cones are removed"
+
+# No cell of release 1.0 moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # Hazards of the design review, each planted where the bench must catch it
 # S1: carried resets synchronized on release only
@@ -75,3 +93,27 @@ built = "build/handoff/aucilla_tst_fast.lib"
 [[rebuilt]]
 committed = "handoff/aucilla_tst_typical.lib"
 built = "build/handoff/aucilla_tst_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/func_slow.sdc"
+built = "build/handoff/func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/func_typical.sdc"
+built = "build/handoff/func_typical.sdc"
+
+[[rebuilt]]
+committed = "handoff/func_fast.sdc"
+built = "build/handoff/func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_slow.sdc"
+built = "build/handoff/scan_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_typical.sdc"
+built = "build/handoff/scan_shift_typical.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_fast.sdc"
+built = "build/handoff/scan_shift_fast.sdc"
