@@ -63,6 +63,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 
-# Release 1.1's hand-off views and their read-back
-eco-handoff: eco-finish
+# Release 1.1's hand-off views and their read-back, written again only when the block or a script changes
+ECO_VIEWS := $(HANDOFF_DIR)/logs/views_eco.done
+
+eco-handoff: eco-finish $(ECO_VIEWS)
+
+$(ECO_VIEWS): $(ECO_RESULTS)/6_final.gds $(wildcard $(FLOW_DIR)/handoff/*) $(ECO_ROOT)/constraints/func.sdc \
+		$(ECO_ROOT)/constraints/scan_shift.sdc
+	rm -f $@
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk VARIANT=eco handoff-views
+	touch $@
