@@ -243,7 +243,9 @@ dict for {name unused} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -251,6 +253,25 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# Stop on any violation that the router left
+if { ![file exists $drc_report] } {
+  error "eco: the router wrote no report $drc_report"
+}
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if { $violations > 0 } {
+  error "eco: $violations routing violations left, listed in $drc_report"
+}
+puts "eco: detailed route left no violation"
+
+# Run the routed-block ECO of the flow on the rerouted block
+# The reroute can move neighbouring wires, so the threshold swaps, net splits and hold cells of release 1.0's
+# route stage are planned again, with the same limits.
+set ::all_args $route_args
+file copy -force [file dirname $::env(ECO_START)]/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source [file join [file dirname [info script]] .. flow hooks post_detail_route.tcl]
 
 # Fill the rows again and connect the supplies
 filler_placement $::env(FILL_CELLS)
