@@ -3,18 +3,19 @@
 TB_BUILD := build/tb
 TB_CPUS ?= 0,1
 TB_RUNS := workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle
-TB_SOURCES := tb/aucilla_tst_tb.sv
+TB_SOURCES := build/eco/tb/aucilla_tst_tb.sv
+TB_READY := build/eco/READY
 TB_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_PYTHON := $(shell python3 -c 'import pytest' 2>/dev/null && echo python3 || echo /usr/bin/python3)
 
-# Build the bench as the sign-off does and run every run
-bench:
-	@test -f rtl/READY || { echo "bench: rtl/READY is missing"; exit 1; }
+# Build the bench as the sign-off does and run every run, on release 1.1's sources
+bench: eco-sources
+	@test -f $(TB_READY) || { echo "bench: $(TB_READY) is missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/bench
 	@echo "bench: building in $(TB_BUILD)/bench"
 	@taskset -c $(TB_CPUS) verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module aucilla_tst_tb -Mdir $(TB_BUILD)/bench/obj_dir -o bench \
-	  $(TB_SOURCES) $$(cat rtl/READY) sim/macros/*.sv $(TB_STDCELL) > $(TB_BUILD)/bench/build.log 2>&1 \
+	  $(TB_SOURCES) $$(cat $(TB_READY)) sim/macros/*.sv $(TB_STDCELL) > $(TB_BUILD)/bench/build.log 2>&1 \
 	  || { tail -20 $(TB_BUILD)/bench/build.log; echo "bench: build failed"; exit 1; }
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
@@ -58,7 +59,7 @@ vectors:
 	exit $$stale
 
 # Bench at SLOTS = 48
-slots48:
+slots48: eco-sources
 	TB_BUILD=$(TB_BUILD) tests/slots48/run.sh
 
 # Four-state reset simulation in Icarus, on release 1.1's RTL

@@ -7,12 +7,14 @@ build="${TB_BUILD:-build/tb}/slots48"
 runs="${TB_SLOTS48_RUNS:-workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle}"
 mkdir -p "$build"
 
-# Build the bench with the design at SLOTS = 48
-test -f rtl/READY || { echo "slots48: rtl/READY is missing"; exit 1; }
+# Build the bench with the design at SLOTS = 48, from release 1.1's sources unless told otherwise
+ready="${SLOTS48_READY:-build/eco/READY}"
+bench="${SLOTS48_BENCH:-build/eco/tb/aucilla_tst_tb.sv}"
+test -f "$ready" || { echo "slots48: $ready is missing"; exit 1; }
 echo "slots48: building in $build"
 taskset -c "${TB_CPUS:-0,1}" verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+TB_SLOTS48 --top-module aucilla_tst_tb -Mdir "$build/obj_dir" -o bench \
-  tb/aucilla_tst_tb.sv $(cat rtl/READY) sim/macros/*.sv \
+  "$bench" $(cat "$ready") sim/macros/*.sv \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "slots48: build failed"; exit 1; }
 
