@@ -16,7 +16,8 @@ Release 1.1 changes the AHB outputs' reset behaviour by a functional ECO, so
 its RTL and bench are release 1.0's with the patches ``eco/rtl.patch`` and
 ``eco/tb.patch``. ``make eco-sources`` writes the patched copies to
 ``build/eco/``, and ``signoff/aucilla_tst_eco.toml`` signs them off with the
-same runs. The checks below are those of release 1.1 unless a line says
+same runs. ``make bench``, ``make slots48`` and ``make four-state`` build from
+those copies, and the checks below are those of release 1.1 unless a line says
 otherwise.
 
 Running the checks
