@@ -55,7 +55,7 @@ eco-route: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/cones.tcl $(ECO_START) $(ECO_DIR)/functional.tcl
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
-		ECO_START=$(ECO_START) ECO_CONES=$< CORNERS="$(ROUTE_CORNERS)"
+		ECO_START=$(ECO_START) ECO_CONES=$< ECO_LOG=$(ECO_LOGS)/6_0_functional_eco.log CORNERS="$(ROUTE_CORNERS)"
 
 eco-finish: finish $(ECO_RESULTS)/6_final.gds
 

@@ -252,7 +252,37 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# Route, and unroute the net of every pin that the router finds no access point for, then route again
+# On a routed block the router can stop with DRT-1231 at pins of nets that the ECO never touched. Run 023 stopped
+# so at u_path_assign.enable_output_q[345]/SE, 8 minutes in.
+set attempt 0
+while { [catch { detailed_route {*}$route_args } message] } {
+  incr attempt
+  if { ![string match *DRT-1231* $message] || $attempt > 3 } {
+    error $message
+  }
+  set log [open $::env(ECO_LOG)]
+  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set unrouted 0
+  foreach { line pin_name } $found {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if { $inst eq "NULL" } {
+      error "eco: the router names pin $pin_name, which is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  if { $unrouted == 0 } {
+    error "eco: DRT-1231 and no routed net left to unroute"
+  }
+  puts "eco: route attempt $attempt stopped on pins without access, $unrouted nets unrouted, routing again"
+}
 
 # Stop on any violation that the router left
 if { ![file exists $drc_report] } {
