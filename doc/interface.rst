@@ -408,6 +408,10 @@ So the idle response takes effect one ``fab_clk`` edge after ``fab_rst_n``
 falls, and ``fab_clk`` must run while ``fab_rst_n`` is low. Before that
 first edge of a reset at power-up the outputs are unknown.
 
+This is the behaviour of release 1.1. Release 1.0 forces the three outputs
+idle from the pin through gates, already in the cycle before edge 0, and is
+otherwise the same.
+
 Each reset is carried into the other domain through a synchronizer that
 synchronizes both its assertion and its release, and the FIFO pointers and the
 status handshake are cleared only once the other side is held in reset. So a

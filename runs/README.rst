@@ -218,6 +218,16 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,272 cells and 6,661 macros, 49.8%
+   * - `023 <023_eco_route.rst>`_
+     - release 1.0's block rebuilt from commit ``e25b116`` (identical to run 022's), then release 1.1's ECO
+       (``d429380``)
+     - ECO detailed route, stopped (no convergence)
+     -
+     -
+     -
+     -
+     - 427 router violations after three iterations
+     - 76 cells added and 67 removed
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.

@@ -21,7 +21,9 @@ the south.
 
 ## Status
 
-The block is signed off and released as version 1.0.
+The block is signed off and released as version 1.0. Release 1.1, a
+functional ECO that drives the AHB-Lite outputs from registers for chip
+integration, is in preparation and not made yet (see What is closed and open).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -83,8 +85,19 @@ mutants, the project's own checks, each seen to fail on a bad input, and
 release 1.0 (run 022), in which the sign-off and every own check passed,
 the RC correlation of M7 among them.
 
-Open: no sign-off item and no own check. These limits remain, each written
-down where it is measured:
+Open: release 1.1. Its RTL patch, bench test, ECO script, sign-off
+configuration, self-contained hand-off SDCs, typical-corner view and stricter
+read-back are in place (`doc/releases.rst`, the flow guide's section
+Functional ECO), and the patched sources pass the bench, coverage, mutants,
+the four-state and the `SLOTS` = 48 runs. Its first release run (run 023,
+`runs/023_eco_route.rst`) rebuilt release 1.0's block exactly, but the ECO's
+detailed route did not converge (427 violations, 384 of them M1 and M2
+spacing that no iteration changed), so no release 1.1 block, view or
+sign-off exists yet. Until then `handoff/` holds release 1.0's views, whose
+66 combinational reset arcs the new read-back rejects.
+
+No sign-off item and no own check of release 1.0 is open. These limits
+remain, each written down where it is measured:
 
 - The placement stage margin is 160 ps, 17.6% of the period, against an aim of
   10%. Its 99th-percentile loss was 146.1 ps in run 022
@@ -93,9 +106,9 @@ down where it is measured:
   buffer (`macro_clkbuf_1/Y`). The sign-off limit of 60 ps applies at TT,
   where the routed block reads 47.9 ps, and the SDC sets no clock-path
   transition limit.
-- `fab_rst_n` reaches `ahb_hresp`, `ahb_hreadyout` and `ahb_hrdata` through
-  logic only. The views carry the arcs, which the chip must time (integration
-  notes, section Fabric reset to the AHB outputs).
+- In release 1.0, `fab_rst_n` reaches `ahb_hresp`, `ahb_hreadyout` and
+  `ahb_hrdata` through logic only, and its views carry the arcs. Release 1.1
+  removes them.
 - Three mutants of the full draw and four of the control draw survive. The
   verification document gives for each why no output that the interface
   defines can change, and none has a proof of that.
@@ -122,8 +135,9 @@ installs the Debian packages it needs.
 | `make model` | installs rumur and a C compiler where missing, then runs the Murphi models (about five minutes, outside CI) |
 | `make slots48`, `make four-state` | the `SLOTS` = 48 run and the four-state reset simulation |
 | `make place`, `make finish` | the flow from RTL to detailed placement, or to the GDS, in `build/flow` |
-| `make signoff` | the flow to GDS, the hand-off views and their read-back, `signoff run`, then every own check; fails if any of them fails |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the mode SDCs in `build/handoff`, then their read-back |
+| `make signoff` | release 1.0's flow to GDS, the functional ECO, release 1.1's hand-off views and their read-back, `signoff run` on `signoff/aucilla_tst_eco.toml`, then every own check; fails if any of them fails |
+| `make eco-sources`, `make eco-handoff` | the patched RTL and bench of release 1.1 in `build/eco`; the ECO on release 1.0's routed block and release 1.1's views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode and corner) in `build/handoff`, then their read-back |
+| `make handoff` | release 1.0's views, which fail the new read-back on their reset arcs |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
 The release run (run 022) took 3 h 13 min from RTL to the hand-off views on
@@ -144,4 +158,6 @@ committed files.
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/verification.rst`: the test plan, figures and mutant survivors
 - `runs/README.rst`: the table of runs and a record of each
+- `doc/releases.rst`: what release 1.1 changes from release 1.0
+- `eco/`: release 1.1's RTL and bench patches, ECO script and design description
 - `handoff/`: the LEF and the slow and fast Liberty views of release 1.0 (run 022), written by `make handoff`
