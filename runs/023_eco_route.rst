@@ -64,9 +64,10 @@ The cause is not found yet. Two differences from the route stage's reroute stand
 the wires of every net that lost a pin, which includes the buffered ``fab_rst`` nets that fan out across the
 fabric domain, so far more wire is routed again than the 225 changed nets suggest. Second, every other cell is
 locked while the new cells go into the gaps that the removed fill left, next to pins whose access vias were
-placed before. A development run that stops after the first iteration and writes the router's report was
-started on run 022's block to show where the violations lie. The fix goes into the next release run, which
-must start from an empty build again.
+placed before. A development run on run 022's block, on the same fourteen threads, repeated the first route
+exactly: 144 violations at 30%, DRT-1231 at the same pin, and 519 violations after the retry's first iteration.
+It was stopped before the router wrote its report, so where the violations lie is still to be read. The fix
+goes into the next release run, which must start from an empty build again.
 
 What was not run
 ----------------
