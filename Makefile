@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 DESIGN := aucilla_tst
-# Release 1.1 is release 1.0's routed block after the functional ECO, and has its own configuration
+# Release 1.1 is release 1.0's block after the functional ECO, and has its own configuration
 BASE_CONFIG := signoff/$(DESIGN).toml
 CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF ?= signoff
@@ -35,7 +35,7 @@ include tests/tests.mk
 # Flow to GDS and hand-off views
 include flow/flow.mk
 
-# Release 1.1, the functional ECO on release 1.0's routed block
+# Release 1.1, the functional ECO on release 1.0's global-routed block
 include eco/eco.mk
 
 # Project measurements and the scan shift simulation
@@ -52,7 +52,7 @@ ci-early: ci-place
 
 ci: model-test vectors four-state ci-signoff ci-early
 
-# Whole sign-off from RTL: release 1.0's flow to GDS, the ECO, the sign-off command, then the project's own checks
+# Whole sign-off from RTL: release 1.0's flow to global route, the ECO to GDS, the sign-off command, then the own checks
 OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation idle-power
 ECO_FINAL := build/flow/results/asap7/aucilla_tst/eco
 OWN_CHECK_FILES := NETLIST=$(ECO_FINAL)/6_final.v SLVT_ODB=$(ECO_FINAL)/6_final.odb \

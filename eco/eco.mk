@@ -7,7 +7,7 @@ ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 ECO_RESULTS := $(ECO_ROOT)/build/flow/results/asap7/aucilla_tst/eco
 ECO_LOGS := $(ECO_ROOT)/build/flow/logs/asap7/aucilla_tst/eco
 ECO_REPORTS := $(ECO_ROOT)/build/flow/reports/asap7/aucilla_tst/eco
-ECO_START := $(ECO_ROOT)/build/flow/results/asap7/aucilla_tst/base/6_final.odb
+ECO_START := $(ECO_ROOT)/build/flow/results/asap7/aucilla_tst/base/5_1_grt.odb
 
 # Outputs whose function the RTL patch changes
 ECO_OUTPUTS := ahb_hreadyout ahb_hresp ahb_hrdata[*]
@@ -20,7 +20,7 @@ ECO_ORFS = taskset -c $(CPU_SET) $(MAKE) --no-print-directory --file=$(FLOW_HOME
 	DESIGN_CONFIG=$(ECO_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
 	FLOW_VARIANT=eco
 
-.PHONY: eco-sources eco-synth eco-cone eco-route eco-finish eco-handoff
+.PHONY: eco-sources eco-synth eco-cone eco-start eco-route eco-finish eco-handoff
 
 # Patched copies of the RTL and the testbench
 eco-sources: $(ECO_SOURCES)/.patched
@@ -49,18 +49,26 @@ $(ECO_RESULTS)/cones.tcl: $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/cone.py
 	python3 $(ECO_DIR)/cone.py --netlist $< --top aucilla_tst --lef-dir $(PLATFORM_DIR)/lef \
 		--outputs $(ECO_OUTPUTS) --rename $(ECO_RENAMES) --out $@
 
-# The ECO on release 1.0's routed block, then the final report and the GDS of the patched block
-eco-route: $(ECO_RESULTS)/6_1_fill.odb
+# Release 1.0's block up to global route, where the ECO starts
+eco-start: cts
+	$(ORFS) grt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/cones.tcl $(ECO_START) $(ECO_DIR)/functional.tcl
+# The ECO on release 1.0's global-routed block, then release 1.0's route stage with its routed-block ECO
+eco-route: eco-start $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/cones.tcl $(ECO_START) $(ECO_DIR)/functional.tcl
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/functional.tcl RUN_LOG_NAME_STEM=6_0_functional_eco \
-		ECO_START=$(ECO_START) ECO_CONES=$< ECO_LOG=$(ECO_LOGS)/6_0_functional_eco.log CORNERS="$(ROUTE_CORNERS)"
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/functional.tcl RUN_LOG_NAME_STEM=5_0_functional_eco \
+		ECO_START=$(ECO_START) ECO_CONES=$<
 
-eco-finish: finish $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc CORNERS="$(ROUTE_CORNERS)"
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report
+# The final report and the GDS of the patched block
+eco-finish: eco-route $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 
 # Release 1.1's hand-off views and their read-back, written again only when the block or a script changes

@@ -1,4 +1,4 @@
-# Functional ECO on the routed block
+# Functional ECO on the global-routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -36,18 +36,9 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 
-remove_fillers
 global_route -start_incremental
 
-# Nets that lose or gain a pin, to route again
-set touched [dict create]
-proc note_touched { net } {
-  if { $net ne "NULL" && ![$net isSpecial] } {
-    dict set ::touched [$net getName] 1
-  }
-}
-
-# Map each boundary net of the cones onto the routed block
+# Map each boundary net of the cones onto the block
 # Registers keep their names through the flow, and the scan swap keeps their output pins.
 set mapped [dict create]
 foreach entry $cone_boundary {
@@ -57,11 +48,11 @@ foreach entry $cone_boundary {
       # The database escapes the brackets of bit-blasted register names
       set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
       if { $inst eq "NULL" } {
-        error "eco: register $name of the new netlist is not in the routed block"
+        error "eco: register $name of the new netlist is not in the block"
       }
       set iterm [$inst findITerm $pin]
       if { $iterm eq "NULL" } {
-        error "eco: register $name has no pin $pin in the routed block"
+        error "eco: register $name has no pin $pin in the block"
       }
       set net [$iterm getNet]
       if { $net eq "NULL" } {
@@ -72,7 +63,7 @@ foreach entry $cone_boundary {
     port {
       set bterm [$block findBTerm $name]
       if { $bterm eq "NULL" } {
-        error "eco: port $name is not in the routed block"
+        error "eco: port $name is not in the block"
       }
       set net [$bterm getNet]
     }
@@ -81,7 +72,6 @@ foreach entry $cone_boundary {
     }
   }
   dict set mapped $cone_net $net
-  note_touched $net
 }
 
 # Create the cone cells and their inner nets
@@ -100,14 +90,14 @@ foreach entry $cone_cells {
     if { ![dict exists $mapped $cone_net] } {
       set net [odb::dbNet_create $block eco_[dict size $mapped]_net]
       dict set mapped $cone_net $net
-      note_touched $net
     }
     [$inst findITerm $pin] connect [dict get $mapped $cone_net]
   }
 }
 
-# Move each output buffer onto its new cone, and keep the old driver net for the sweep
+# Move each output buffer onto its new cone, and keep the old driver net and site for the sweep
 set old_nets {}
+set old_sites [dict create]
 foreach output $cone_outputs {
   set port_net [[$block findBTerm $output] getNet]
   set buffer ""
@@ -121,10 +111,15 @@ foreach output $cone_outputs {
   }
   set input [$buffer findITerm A]
   set old_net [$input getNet]
+  foreach iterm [$old_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set old_driver [$iterm getInst]
+      dict set old_sites $output [list [$old_driver getName] {*}[$old_driver getLocation] [$old_driver getOrient]]
+    }
+  }
   $input disconnect
   $input connect [dict get $mapped $output]
   lappend old_nets [$old_net getName]
-  note_touched $old_net
 }
 puts "eco: [llength $added] cells added and [llength $cone_outputs] output buffers moved"
 
@@ -177,7 +172,6 @@ while { [llength $pending] > 0 } {
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   foreach other [lsort -unique $inputs] {
-    note_touched [$block findNet $other]
     if { [lsearch -exact $pending $other] < 0 } {
       lappend pending $other
     }
@@ -185,7 +179,27 @@ while { [llength $pending] > 0 } {
 }
 puts "eco: [llength $removed] dead cells removed: [lsort $removed]"
 
-# Place each new cell at the centre of the cells that it connects to
+# Put each new output driver on the site of the gate that it replaces
+# The cells around that site were placed with a gate there, so the neighbourhood changes least.
+set reused 0
+dict for {output site} $old_sites {
+  lassign $site old_name x y orient
+  if { [lsearch -exact $removed $old_name] < 0 } {
+    continue
+  }
+  foreach iterm [[dict get $mapped $output] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [lsearch -exact $added $inst] >= 0 && ![$inst isPlaced] } {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr reused
+    }
+  }
+}
+puts "eco: $reused new drivers put on the sites of removed gates"
+
+# Place each other new cell at the centre of the cells that it connects to
 foreach round { 1 2 } {
   foreach inst $added {
     if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -233,90 +247,14 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Route the changed nets again
-dict for {name unused} $touched {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+# Route the changed nets again, globally
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-file delete -force $drc_report
-set route_args [list -output_drc $drc_report -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# Route, and unroute the net of every pin that the router finds no access point for, then route again
-# On a routed block the router can stop with DRT-1231 at pins of nets that the ECO never touched. Run 023 stopped
-# so at u_path_assign.enable_output_q[345]/SE, 8 minutes in.
-set attempt 0
-while { [catch { detailed_route {*}$route_args } message] } {
-  incr attempt
-  if { ![string match *DRT-1231* $message] || $attempt > 3 } {
-    error $message
-  }
-  set log [open $::env(ECO_LOG)]
-  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set unrouted 0
-  foreach { line pin_name } $found {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if { $inst eq "NULL" } {
-      error "eco: the router names pin $pin_name, which is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  if { $unrouted == 0 } {
-    error "eco: DRT-1231 and no routed net left to unroute"
-  }
-  puts "eco: route attempt $attempt stopped on pins without access, $unrouted nets unrouted, routing again"
-}
-
-# Stop on any violation that the router left
-if { ![file exists $drc_report] } {
-  error "eco: the router wrote no report $drc_report"
-}
-set report [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-if { $violations > 0 } {
-  error "eco: $violations routing violations left, listed in $drc_report"
-}
-puts "eco: detailed route left no violation"
-
-# Run the routed-block ECO of the flow on the rerouted block
-# The reroute can move neighbouring wires, so the threshold swaps, net splits and hold cells of release 1.0's
-# route stage are planned again, with the same limits.
-set ::all_args $route_args
-file copy -force [file dirname $::env(ECO_START)]/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source [file join [file dirname [info script]] .. flow hooks post_detail_route.tcl]
-
-# Fill the rows again and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if { ![design_is_routed] } {
-  error "eco: the block has unrouted nets after the ECO"
-}
-
 # Time the changed outputs
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_checks -path_delay max -to [get_ports $cone_outputs] -format end -group_path_count 5
 report_checks -path_delay min -to [get_ports $cone_outputs] -format end -group_path_count 5
 
-puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start, with fill"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $start_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $start_sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells more than the start"
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+file copy -force $start_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

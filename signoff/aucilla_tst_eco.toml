@@ -5,15 +5,15 @@ name = "aucilla_tst-eco"
 design = "eco/design.json"
 patience = 4
 
-# Patched RTL, its synthesis, and release 1.0's routed block after the functional ECO
+# Patched RTL, its synthesis, and the block that the functional ECO routes
 [files]
 synth = "build/flow/results/asap7/aucilla_tst/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/aucilla_tst/eco/6_final.odb"
 gds = "build/flow/results/asap7/aucilla_tst/eco/6_final.gds"
 
-# Release 1.0's routed block, which the chip has already placed
+# Release 1.0's block at global route, where the ECO starts
 [frozen]
-start = "build/flow/results/asap7/aucilla_tst/base/6_final.odb"
+start = "build/flow/results/asap7/aucilla_tst/base/5_1_grt.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # The gates that fed the AHB outputs from fab_rst_n drive nothing after the ECO and are removed.
 except = ["_068702_", "_068703_", "_068704_", "_068705_", "_068706_", "_068707_", "_068708_", "_068709_",
@@ -26,13 +26,11 @@ except = ["_068702_", "_068703_", "_068704_", "_068705_", "_068706_", "_068707_"
   "_068769_", "_116776_", "_116777_", "_116778_", "place11365"]
 reason = "the ECO replaces the AHB output cones, and the gates of the old cones are removed"
 
-# No cell of release 1.0 moves or changes size
+# No cell of release 1.0 moves
+# Sizes are not held, because the route stage's routed-block ECO plans its threshold swaps again on the new
+# routes, as it did for release 1.0.
 [[goal]]
 figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
 max = 0
 
 # Hazards of the design review, each planted where the bench must catch it
