@@ -17,3 +17,21 @@ aucilla_tst,setup_slack_ns,0.029723
 aucilla_tst,synth_cells,64956
 aucilla_tst,timed_endpoints,47300
 aucilla_tst,wire_length_um,487144
+aucilla_tst-eco,bench_cycles,3125
+aucilla_tst-eco,bench_latency_cycles,387
+aucilla_tst-eco,bench_occupancy_pct,100
+aucilla_tst-eco,bench_reprovision_cycles,1053
+aucilla_tst-eco,bench_throughput_gbps,281.6
+aucilla_tst-eco,cell_area_um2,9270.62
+aucilla_tst-eco,core_area_um2,32459.6
+aucilla_tst-eco,die_area_um2,33264
+aucilla_tst-eco,excepted_endpoints,806
+aucilla_tst-eco,exceptions,43
+aucilla_tst-eco,hold_slack_ns,0.009294
+aucilla_tst-eco,max_delays_ns,10.909
+aucilla_tst-eco,period_ns,0.909
+aucilla_tst-eco,power_mw,164.539
+aucilla_tst-eco,setup_slack_ns,0.018131
+aucilla_tst-eco,synth_cells,65186
+aucilla_tst-eco,timed_endpoints,47300
+aucilla_tst-eco,wire_length_um,487179

@@ -23,15 +23,18 @@ except = ["_068702_", "_068703_", "_068704_", "_068705_", "_068706_", "_068707_"
   "_068740_", "_068741_", "_068742_", "_068743_", "_068744_", "_068746_", "_068747_", "_068748_", "_068749_",
   "_068750_", "_068751_", "_068752_", "_068753_", "_068754_", "_068755_", "_068757_", "_068758_", "_068759_",
   "_068760_", "_068761_", "_068762_", "_068763_", "_068764_", "_068765_", "_068766_", "_068767_", "_068768_",
-  "_068769_", "_116776_", "_116777_", "_116778_", "place11365"]
-reason = "the ECO replaces the AHB output cones, and the gates of the old cones are removed"
+  "_068769_", "_116776_", "_116777_", "_116778_", "place11365",
+  "_066126_", "_066127_", "_066132_", "_075447_", "_075448_", "_075449_", "_075457_", "_078821_"]
+reason = """the ECO replaces the AHB output cones, and the gates of the old cones are removed. The route stage's \
+routed-block ECO moves the last eight cells beside the buffers of its net splits, as it did in release 1.0, and \
+they end where release 1.0's final block has them."""
 
-# No cell of release 1.0 moves
+# No cell of release 1.0 moves but the eight that its route stage moves beside its net splits
 # Sizes are not held, because the route stage's routed-block ECO plans its threshold swaps again on the new
 # routes, as it did for release 1.0.
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 8
 
 # Hazards of the design review, each planted where the bench must catch it
 # S1: carried resets synchronized on release only
