@@ -102,4 +102,4 @@ Aucilla-TST verification document.
      - Release 1.0 forces ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` idle from the ``fab_rst_n`` pin through gates. The chip must then time a path from its reset controller through the block into the AHB master in one ``fab_clk`` cycle (2,210 ps of 2,500 ps in run 022), and the views carry 66 combinational arcs from an input to outputs.
      - medium
      - The outputs are driven from the slave's registers only, which clear on the first ``fab_clk`` edge of the reset and then give the idle response. A write whose data phase ends on that edge is not executed.
-     - ``test=reset_fab`` (reset in an address phase, in a held write's data phase, in a read's data phase and in the first cycle of an ERROR, outputs checked on each edge), planted fault ``reset_outputs_from_pin``, hand-off read-back (no combinational arc from an input to an output)
+     - ``test=reset_fab`` (reset in an address phase, in a held write's data phase, in a read's data phase and in the first cycle of an ERROR, outputs checked on each edge), planted fault ``reset_outputs_from_pin``, hand-off read-back (no combinational arc from an input to an output), run 024

@@ -13,9 +13,9 @@ interface document. These notes give what you need to place, clock, power,
 time and test it on your chip.
 
 Each measured figure below sits in a table with its source. They come from
-run 022, the release run of version 1.0 (commit ``8e12f3c``, SIGNOFF PASS
-with ``--release``), and from the views that its ``make handoff`` wrote,
-which are the ones committed in ``handoff/``.
+run 024, the release run of version 1.1 (SIGNOFF PASS with ``--release``),
+and from the views that its ``make eco-handoff`` wrote, which are the ones
+committed in ``handoff/``.
 
 Pin map
 -------
@@ -190,44 +190,44 @@ the earliest and latest arrival as clock-tree path arcs.
      - Source
    * - ``core_clk``
      - SS
-     - 363.3 ps
-     - 320.7 to 393.5 ps
-     - run 022, hand-off views
+     - 363.4 ps
+     - 320.8 to 392.9 ps
+     - run 024, hand-off views
    * - ``core_clk``
      - TT
-     - 274.3 ps
-     - 240.3 to 297.3 ps
-     - run 022's routed block, typical view
+     - 274.4 ps
+     - 240.4 to 296.7 ps
+     - run 024, hand-off views
    * - ``core_clk``
      - FF
-     - 222.7 ps
-     - 193.6 to 241.6 ps
-     - run 022, hand-off views
+     - 222.8 ps
+     - 193.4 to 241.1 ps
+     - run 024, hand-off views
    * - ``fab_clk``
      - SS
      - 184.8 ps
      - 173.1 to 194.4 ps
-     - run 022, hand-off views
+     - run 024, hand-off views
    * - ``fab_clk``
      - TT
-     - 137.5 ps
-     - 128.7 to 144.3 ps
-     - run 022's routed block, typical view
+     - 137.4 ps
+     - 128.7 to 144.2 ps
+     - run 024, hand-off views
    * - ``fab_clk``
      - FF
-     - 110.6 ps
-     - 102.9 to 115.9 ps
-     - run 022, hand-off views
+     - 110.5 ps
+     - 102.9 to 115.8 ps
+     - run 024, hand-off views
    * - ``core_clk`` port registers, distance from the mean
      - SS
-     - 29.6 ps (sign-off limit 45.5 ps)
+     - 29.2 ps (sign-off limit 45.5 ps)
      -
-     - run 022, sign-off ``clocks``
+     - run 024, sign-off ``clocks``
 
 The mean arrivals are measured with propagated clocks on the flow's
 extraction, without a driver on the clock pin and without the 5% derate of
 the sign-off timing. Each clock pin presents about 2.4 fF at SS, 2.5 fF at TT
-and 2.8 fF at FF (pin capacitance in the views of run 022's routed block).
+and 2.8 fF at FF (pin capacitance in the views of run 024).
 
 Resets
 ------
@@ -328,27 +328,27 @@ and a clock-to-output arc has it taken off.
    * - ``ing_*``
      - 410 ps input delay
      - 499 ps setup
-     - 319.0 ps
+     - 319.5 ps
      - ``ing_valid[0]``
-     - run 022, hand-off views
+     - run 024, hand-off views
    * - ``egr_*``
      - 365 ps output delay
      - 544 ps clock to output
-     - 251.1 ps at 5 fF
+     - 253.5 ps at 5 fF
      - ``egr_sof``
-     - run 022, hand-off views
+     - run 024, hand-off views
    * - AHB-Lite inputs
      - 1,250 ps input delay
      - 1,250 ps setup
-     - 533.3 ps
+     - 537.5 ps
      - ``ahb_haddr[4]``
-     - run 022, hand-off views
+     - run 024, hand-off views
    * - AHB-Lite outputs
      - 1,250 ps output delay
      - 1,250 ps clock to output
-     - 436.9 ps at 10 fF
+     - 393.8 ps at 10 fF
      - ``ahb_hresp``
-     - run 022, hand-off views
+     - run 024, hand-off views
 
 The block leaves part of each share unused. If your side needs more than its
 budget, time the path with the Liberty models rather than with the budget.
@@ -385,8 +385,9 @@ Your reset controller must provide the following:
 * The same HRESETn on the AHB master and the interconnect, so that nothing
   takes the response of the cycle before that first edge as a new transfer.
 
-The Liberty views of release 1.1 hold no arc of ``timing_type :
-combinational``. The read-back fails on any such arc (see Hand-off views).
+The three Liberty views of release 1.1 from run 024 hold no arc of
+``timing_type : combinational`` (0 at each corner). The read-back fails on any
+such arc (see Hand-off views).
 Release 1.0 forced the outputs from the pin through gates and its views carried
 66 combinational arcs from ``fab_rst_n`` to the three outputs, 322.4 to 460.0
 ps at SS (run 022). If you integrated release 1.0, drop the timing of that
@@ -461,25 +462,25 @@ drop figure here is an estimate.
      - specification
    * - Ingress register file, model power with the estimate
      - 8.5 mW each
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - Egress register file, model power with the estimate
      - 6.3 mW each
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - Single-port macro, model power with the estimate
      - 4.6 mW each
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - All macros
      - 145.7 mW
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - Standard cells
      - 18.9 mW
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - Block, on the workload at TT
      - 164.5 mW
-     - run 022, sign-off ``power``
+     - run 024, sign-off ``power``
    * - Standard cells with the ports idle, routed block
      - 1.96 mW (10.4% of the standard cells' 18.9 mW)
-     - run 022, ``make idle-power``
+     - run 024, ``make idle-power``
 
 .. list-table:: Static drop of the block alone
    :header-rows: 1
@@ -493,12 +494,12 @@ drop figure here is an estimate.
      - 1.514% (10.6 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.3 um
      - 0.49% (3.4 mV)
-     - run 022, sign-off ``ir``
+     - run 024, sign-off ``ir``
    * - VDD
      - 1.337% (9.36 mV)
      - ``g_port[3].u_ingress.u_ram.u_macro``, x = 39.6 um, y = 159.6 um
      - 0.66% (4.6 mV)
-     - run 022, sign-off ``ir``
+     - run 024, sign-off ``ir``
 
 The specification's limit of 2% per rail applies to the block with ideal
 supplies at its pins. On the chip the drop of your grid up to the block's M9
@@ -524,15 +525,15 @@ latches. The 22 macros are in no chain.
    * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - ``core_clk``
      - 706
-     - run 022, ``make scan-shift`` on the netlist of the routed block
+     - run 024, ``make scan-shift`` on the netlist of the routed block
    * - 2, 5, 8, 11, 13
      - ``core_clk``
      - 707
-     - run 022, ``make scan-shift`` on the netlist of the routed block
+     - run 024, ``make scan-shift`` on the netlist of the routed block
    * - 14, 15
      - ``fab_clk``
      - 378
-     - run 022, ``make scan-shift`` on the netlist of the routed block
+     - run 024, ``make scan-shift`` on the netlist of the routed block
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +583,11 @@ the last flip-flop of its chain in functional mode too.
      - Source
    * - Scan shift simulation through all 16 chains, final netlist
      - pass
-     - run 022, ``make scan-shift``
+     - run 024, ``make scan-shift``
    * - Hold at SS from the scan inputs, both modes
-     - +13.3 ps, ``scan_in[12]`` into the scan input of an egress output
+     - +12.8 ps, ``scan_in[12]`` into the scan input of an egress output
        register, which is also the worst hold path of the block at SS
-     - run 022, sign-off ``slack``
+     - run 024, sign-off ``slack``
 
 Hand-off views
 --------------
@@ -594,8 +595,10 @@ Hand-off views
 ``make handoff`` builds the routed block and writes its views into
 ``build/handoff``. ``make handoff-views`` writes the views of a block that is
 already routed and never starts the flow (for example
-``make handoff-views VARIANT=gates2 HANDOFF_DIR=build/gates2-views``). How
-they are written is described in the Hand-off views section of the
+``make handoff-views VARIANT=gates2 HANDOFF_DIR=build/gates2-views``).
+``make eco-handoff`` runs the functional ECO on release 1.0's global-routed
+block and writes the views of the result into ``build/handoff`` in the same
+way. How they are written is described in the Hand-off views section of the
 implementation flow guide.
 
 .. list-table::
@@ -628,9 +631,10 @@ implementation flow guide.
        ``clock_arrival_fast.tsv``
      - mean clock arrival at the registers of each clock, in ps
 
-The LEF and the slow and fast Liberty files committed in ``handoff/`` are
-those of release 1.0, and the sign-off's ``rebuilt`` check of run 022 found
-them equal to the views of the block that it rebuilt.
+The files committed in ``handoff/`` are those of release 1.1, written by run
+024: the LEF, the slow, typical and fast Liberty models and the six mode SDCs.
+The sign-off's ``rebuilt`` check of run 024 found them equal to the views of
+the block that it rebuilt. The LEF is byte for byte that of release 1.0.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -665,7 +669,8 @@ every path across the block boundary starts or ends at a register. An arc
 whose paths in the netlist all run through the asynchronous clear or preset
 of a register is not combinational and is accepted. The models of release 1.0
 carry the 66 arcs from ``fab_rst_n`` given under Fabric reset to the AHB
-outputs, at each corner, so their read-back fails on them.
+outputs, at each corner, so their read-back fails on them. The models of
+release 1.1 carry none.
 
 Mode constraints
 ~~~~~~~~~~~~~~~~
@@ -697,10 +702,10 @@ and the generator does the same, so the pin can differ between corners and
 each corner has its own file. Use the file of the corner that you time. A
 reference pin is used rather than the mean arrival as a number, because your
 timer then takes the arrival at that pin with the corner's delays and the
-derates of the SDC, as the sign-off did. In release 1.0 both modes count
+derates of the SDC, as the sign-off did. In release 1.1 both modes count
 from the same pins.
 
-.. list-table:: Reference pins of release 1.0
+.. list-table:: Reference pins of release 1.1, from run 024
    :header-rows: 1
    :widths: 10 45 45
 
@@ -708,14 +713,14 @@ from the same pins.
      - ``core_clk``
      - ``fab_clk``
    * - SS
-     - ``u_path_assign.output_busy_q[5][27]$_SDFF_PP0_/CLK``
-     - ``u_req_fifo.entry_q[285]$_SDFFE_PP0P_/CLK``
+     - ``u_path_assign.replay_map[75]$_SDFFE_PP0P_/CLK``
+     - ``u_req_fifo.entry_q[356]$_SDFFE_PP0P_/CLK``
    * - TT
-     - ``u_path_assign.candidate_q[9]$_SDFFE_PP0P_/CLK``
-     - ``u_req_fifo.entry_q[328]$_SDFFE_PP0P_/CLK``
+     - ``u_path_assign.output_busy_q[3][100]$_SDFF_PP0_/CLK``
+     - ``u_req_fifo.entry_q[264]$_SDFFE_PP0P_/CLK``
    * - FF
-     - ``u_path_assign.output_busy_q[6][67]$_SDFF_PP0_/CLK``
-     - ``u_req_fifo.entry_q[471]$_SDFFE_PP0P_/CLK``
+     - ``u_path_assign.input_busy_q[0][64]$_SDFF_PP0_/CLK``
+     - ``u_req_fifo.entry_q[88]$_SDFFE_PP0P_/CLK``
 
 The files do not set the clocks propagated, so set them after ``read_sdc``.
 For example, to time the functional mode at SS in sta from the hand-off
@@ -752,7 +757,7 @@ sign-off does. ``read_kit_liberty`` in ``flow/handoff/kit_liberty.tcl``
 writes such copies into a folder that you give it and reads them. The
 read-back uses them in both modes.
 
-.. list-table:: Worst slack of the SDCs read back on run 022's routed block
+.. list-table:: Worst slack of the SDCs read back on run 024's routed block
    :header-rows: 1
 
    * - Mode
@@ -763,44 +768,44 @@ read-back uses them in both modes.
      - Sign-off hold
    * - ``func``
      - SS
-     - 29.7 ps
-     - 13.3 ps
-     - 29.7 ps
-     - 13.3 ps
+     - 18.1 ps
+     - 12.8 ps
+     - 18.1 ps
+     - 12.8 ps
    * - ``func``
      - TT
-     - 197.6 ps
-     - 19.4 ps
-     - 197.6 ps
-     - 19.4 ps
+     - 199.9 ps
+     - 19.6 ps
+     - 199.9 ps
+     - 19.6 ps
    * - ``func``
      - FF
-     - 248.7 ps
-     - 8.9 ps
-     - 248.7 ps
-     - 8.9 ps
+     - 250.7 ps
+     - 9.3 ps
+     - 250.7 ps
+     - 9.3 ps
    * - ``scan_shift``
      - SS
-     - 449.5 ps
-     - 13.3 ps
-     - 449.5 ps
-     - 13.3 ps
+     - 448.0 ps
+     - 12.8 ps
+     - 448.0 ps
+     - 12.8 ps
    * - ``scan_shift``
      - TT
-     - 590.2 ps
-     - 19.4 ps
-     - 590.2 ps
-     - 19.4 ps
+     - 595.5 ps
+     - 19.6 ps
+     - 595.5 ps
+     - 19.6 ps
    * - ``scan_shift``
      - FF
-     - 670.5 ps
-     - 8.9 ps
-     - 670.5 ps
-     - 8.9 ps
+     - 675.7 ps
+     - 9.3 ps
+     - 675.7 ps
+     - 9.3 ps
 
-The sign-off figures are those of run 022. With the kit's sequential Liberty
-as it ships, the scan shift mode at SS read 714.2 ps of setup and 39.4 ps of
-hold slack and left 15,905 endpoints unconstrained.
+The sign-off figures are those of run 024. On run 022's routed block, with the
+kit's sequential Liberty as it ships, the scan shift mode at SS read 714.2 ps
+of setup and 39.4 ps of hold slack and left 15,905 endpoints unconstrained.
 
 Read-back
 ~~~~~~~~~
@@ -827,7 +832,10 @@ checks), and fails on any of the following:
   unclocked register
 
 On the views of release 1.0 the read-back fails on the 66 combinational arcs
-from ``fab_rst_n`` at each of the three corners and on nothing else.
+from ``fab_rst_n`` at each of the three corners and on nothing else. On the
+views of release 1.1 from run 024 the read-back passes. It counts no
+combinational arc at any corner, and the worst arcs under Port budgets and the
+slacks in the table above are the figures that it printed.
 ``make -f flow/flow.mk test-handoff-readback`` breaks a copy of the views in
 five ways (a pin moved to the wrong edge, a setup over its budget, a
 combinational arc added to the fast model, a ``source`` line in

@@ -313,8 +313,9 @@ Mutants
 
 The sign-off's mutant check runs the twelve bench runs against mutated copies
 of the RTL. The check (default seed, bench of commit ``582e60c``, RTL of
-commit ``056b837``) gave these counts, and run 022, the release run, gave the
-same counts and the same survivors.
+commit ``056b837``) gave these counts. Run 022, the release run of version
+1.0, and run 024, that of version 1.1 on the patched sources, gave the same
+counts and the same survivors.
 
 .. list-table::
    :header-rows: 1

@@ -69,6 +69,9 @@ exactly: 144 violations at 30%, DRT-1231 at the same pin, and 519 violations aft
 It was stopped before the router wrote its report, so where the violations lie is still to be read. The fix
 goes into the next release run, which must start from an empty build again.
 
+Run 024 later found that the same detailed route fails on release 1.0's final database without any edit, and
+moved the ECO to release 1.0's global-routed block (``runs/024_release_1_1.rst``).
+
 What was not run
 ----------------
 

@@ -228,11 +228,21 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      -
      - 427 router violations after three iterations
      - 76 cells added and 67 removed
+   * - `024 <024_release_1_1.rst>`_
+     - release 1.0's flow to global route from commit ``b3a6d68`` (identical to run 022's), then release 1.1's
+       ECO and route stage (``a0e7ee1``), signed off at ``effad7a``
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +18.1 (after the swaps)
+     - 0
+     - +12.8 at SS, +9.3 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,271 cells and 6,661 macros, 49.8%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 022, reduced by
-``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 024, reduced by
+``make -f flow/flow.mk image-routed VARIANT=eco`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.

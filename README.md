@@ -13,60 +13,69 @@ together. The block is one flat level, `aucilla_tst`, with 22 macros and about
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of run 022, the release run: the ingress
-wall on the west, the egress wall on the east, each with its port logic in the
-channel between two columns of register files, the connection-memory pairs at
-the foot of the walls and in the centre, and path assignment in the middle and
-the south.
+The picture shows the routed block of run 024, the release run of version 1.1:
+the ingress wall on the west, the egress wall on the east, each with its port
+logic in the channel between two columns of register files, the
+connection-memory pairs at the foot of the walls and in the centre, and path
+assignment in the middle and the south.
 
 ## Status
 
-The block is signed off and released as version 1.0. Release 1.1, a
-functional ECO that drives the AHB-Lite outputs from registers for chip
-integration, is in preparation and not made yet (see What is closed and open).
+The block is signed off and released as version 1.1, which replaces version
+1.0 in the chip with the same outline, pins and LEF.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `8e12f3c` | run 022, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` from a clean checkout | **SIGNOFF PASS** (31 passed, none pending), every own check passed, `make signoff` exit 0 |
+| 1.1 | `effad7a` | run 024, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` in a clean clone whose build started empty (see below) | **SIGNOFF PASS** (32 passed, none pending), every own check passed, `make signoff` exit 0 |
 
-Run 022 built the block from RTL to GDS at commit `abc3649`, took the views
-that its `make handoff` wrote into commit `8e12f3c`, and then ran the
-sign-off with its release bars and the project's own checks on that commit.
-Nothing is open in `signoff/pending`. The RTL is that of commit `056b837`,
-the frozen RTL with the clock gates added for idle power (see the
-specification, section RTL freeze). `runs/signoff.csv` holds run 022's
-figures, which `signoff run --record` wrote on the same build after the
-release run. The figures below come from run 022 at commit `8e12f3c`.
+Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
+outputs from registers, so that no input reaches an output through gates
+(`doc/releases.rst`). The ECO copies the new output cones into release 1.0's
+global-routed block, and release 1.0's route stage routes it. Release 1.0
+stays buildable from its commit, and `make finish` at any later commit still
+rebuilds its block. Run 024 (`runs/024_release_1_1.rst`) built release 1.0's
+flow to global route in a clean clone of `b3a6d68` with an empty build, took
+the ECO of commit `a0e7ee1` by fast-forward (no input of the earlier stages
+differs), and built the ECO and the rest of the flow. Its views went into
+commit `99cae86`. `signoff run --record` on the same build renewed
+`runs/signoff.csv`. It failed only `frozen` and a goal, on eight cells that
+release 1.0's own route stage moves as well, and commit `effad7a` lists them
+with that reason. The sign-off with its release bars and the project's own
+checks then ran on commit `effad7a`. Nothing is open in `signoff/pending`. The figures below come
+from run 024 at commit `effad7a`, beside release 1.0's from run 022.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 909 ps at SS, 0.63 V, 100 C | worst setup slack +29.7 ps at SS after the swaps, +197.6 ps at TT, +248.7 ps at FF, extracted parasitics | run 022, sign-off `slack` |
-| Hold, uncertainty 8 ps | no violation, also at FF | +13.3 ps at SS, +19.4 ps at TT, +8.9 ps at FF, both modes | run 022, sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.6 ps at SS, 21.1 ps at TT, 16.2 ps at FF (core_clk) | run 022, sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 47.9 ps | run 022, sign-off `clocks` |
-| Data slew | 320 ps | none over (289.7 ps at SS) | run 022, sign-off `electrical` |
-| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | run 022, sign-off `routing` |
-| IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | run 022, sign-off `ir` |
-| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS, no open or short | run 022, sign-off `drc`, `lvs` |
-| Power | | 164.5 mW on the workload at TT, of which 145.7 mW macro estimates and 18.9 mW standard cells | run 022, sign-off `power` |
-| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | run 022, bench `test=workload` |
-| Latency, pin to pin | at most 395 cycles | 387 cycles | run 022, bench `test=workload` |
-| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | run 022, bench `test=workload` |
-| Size | about 48,000 cells planned | 64,956 cells synthesized, 66,046 standard cells placed and routed; planned size corrected in the specification | run 022, sign-off `size`, `placement` |
-| Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 49.8% routed | run 022, `make outline`, sign-off `goals` |
-| SLVT share | at most 32% of instances | 5.05% of standard cells | run 022, `make slvt` |
-| Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush on the final netlist | run 022, `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.38% over 160 ps, tree 0.31% over 60 ps, global route 0.00% over 65 ps | run 022, `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | every layer within 3.6% in C (M4 -3.6%, M7 -3.1%, M2 +1.5%) and 0.2% in R | run 022, `make rc-correlation` |
-| Idle power | at most 15% of full load, standard cells | 1.958 mW against 18.862 mW, 10.38% | run 022, `make idle-power` |
-| Bench, gate level | passes on both netlists | 24 of 24 runs pass on the synthesized and final netlists | run 022, sign-off `gatesim` |
-| Equivalence | final equals synthesized, and matches the RTL | both pass | run 022, sign-off `equiv`, `rtl` |
-| Bench | passes on the RTL | 12 runs pass (16 of 16 sign-off items) | run 022, sign-off `bench` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | run 022, sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | run 022, sign-off `mutants` |
-| Planted faults | each review hazard caught | 6 of 6 | run 022, sign-off `faults` |
-| Hand-off views | read back against the design | pass (worst ingress setup 319.0 of 499 ps) | run 022, `make handoff` |
-| Protocol models | run clean | both pass, 6.0 and 3.8 million states | `make model` |
+| Target | Specification | Release 1.0 (run 022) | Release 1.1 (run 024) | Check |
+|---|---|---|---|---|
+| Clock | 909 ps at SS, 0.63 V, 100 C | setup +29.7 ps at SS, +197.6 at TT, +248.7 at FF | setup +18.1 ps at SS, +199.9 at TT, +250.7 at FF | sign-off `slack` |
+| Hold, uncertainty 8 ps | no violation, also at FF | +13.3 ps at SS, +19.4 at TT, +8.9 at FF, both modes | +12.8 ps at SS, +19.6 at TT, +9.3 at FF, both modes | sign-off `slack` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.6 ps at SS, 21.1 at TT, 16.2 at FF (core_clk) | 29.2 ps at SS, 20.8 at TT, 15.7 at FF (core_clk) | sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 47.9 ps | 47.5 ps | sign-off `clocks` |
+| Data slew | 320 ps | none over (289.7 ps at SS) | none over (297.4 ps at SS, 301.4 at FF) | sign-off `electrical` |
+| Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | 0 router violations, 0 rule errors, opens or shorts | sign-off `routing` |
+| IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | 1.515% on VSS, 1.337% on VDD | sign-off `ir` |
+| DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS | none beyond a stock block's, no wire missing from the GDS, no open or short | sign-off `drc`, `lvs` |
+| Power | | 164.5 mW at TT on the workload, 145.7 mW macro estimates, 18.9 mW standard cells | 164.5 mW, 145.7 mW macro estimates, 18.9 mW standard cells | sign-off `power` |
+| Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | 281.6 Gb/s, occupancy 100% | bench `test=workload` |
+| Latency, pin to pin | at most 395 cycles | 387 cycles | 387 cycles | bench `test=workload` |
+| Full reprovisioning | at most 1,100 cycles | 1,053 cycles, an upper bound that includes the status copy | 1,053 cycles | bench `test=workload` |
+| Size | about 48,000 cells planned | 64,956 synthesized, 66,046 placed and routed | 65,186 synthesized, 66,054 placed and routed; planned size corrected in the specification | sign-off `size`, `placement` |
+| Outline and utilization | 1.4 to 1, 50%; die at most 33,600 um2 | 154 x 216 um (33,264 um2, 1.403 to 1), 47.9% placed, 49.8% routed | the same outline, 47.9% placed, 49.8% routed | `make outline`, sign-off `goals` |
+| SLVT share | at most 32% of instances | 5.05% | 5.05% | `make slvt` |
+| Scan | 16 chains, no clock mixing | 16 chains (706 or 707 flip-flops on core_clk, 378 on fab_clk) flush | the same 16 chains flush on the final netlist | `make scan-shift` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.38% over 160 ps, tree 0.31% over 60 ps, global route 0.00% over 65 ps | placement 0.34%, tree 0.71%, global route 0.00% | `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | within 3.6% in C (M4 -3.6%, M7 -3.1%, M2 +1.5%) and 0.2% in R | within 3.1% in C (M4 -3.1%, M7 -2.5%, M2 -0.2%) and 0.2% in R | `make rc-correlation` |
+| Idle power | at most 15% of full load, standard cells | 1.958 mW against 18.862 mW, 10.38% | 1.959 mW against 18.862 mW, 10.39% | `make idle-power` |
+| Bench, gate level | passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| Equivalence | final equals synthesized, and matches the RTL | both pass | both pass, against the patched RTL | sign-off `equiv`, `rtl` |
+| Bench | passes on the RTL | 12 runs pass (16 of 16 items) | 12 runs pass (16 of 16 items), `reset_fab` with its mid-transfer resets | sign-off `bench` |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20, the same survivors | sign-off `mutants` |
+| Planted faults | each review hazard caught | 6 of 6 | 7 of 7, with release 1.0's reset behaviour | sign-off `faults` |
+| Frozen block | release 1.0's pins, outline, tree and placement | not applicable | pins, pin order, outline, clock tree and placement kept; 79 cells added, 67 removed, 8 moved as in release 1.0, 4 resized | sign-off `frozen`, `goals` |
+| Hand-off views | read back against the design | pass (worst ingress setup 319.0 of 499 ps) | pass (worst ingress setup 319.5 of 499 ps), LEF identical to release 1.0's | `make eco-handoff`, sign-off `rebuilt` |
+| Combinational input-to-output arcs | none in the views | 66 per view (`fab_rst_n` to the AHB outputs) | none at SS, TT or FF | read-back |
+| Protocol models | run clean | both pass, 6.0 and 3.8 million states | not run again, because the protocol did not change | `make model` |
 
 ## What is closed and open
 
@@ -81,40 +90,35 @@ chains, the clock tree with its own macro and root buffers, group alignment
 and delay cells for hold, routing, the routed-block ECO of threshold swaps,
 net splits and hold buffers in reserve, fill and GDS, the hand-off views with
 their read-back and their `[[rebuilt]]` comparison, CI with coverage and
-mutants, the project's own checks, each seen to fail on a bad input, and
-release 1.0 (run 022), in which the sign-off and every own check passed,
-the RC correlation of M7 among them.
+mutants, the project's own checks, each seen to fail on a bad input, release
+1.0 (run 022), and release 1.1 (run 024): the functional ECO that drives the
+AHB-Lite outputs from registers, its test of a fabric reset in mid-transfer,
+its own sign-off configuration with a `[frozen]` table, hand-off SDCs that
+read on their own, and a typical-corner Liberty view.
 
-Open: release 1.1. Its RTL patch, bench test, ECO script, sign-off
-configuration, self-contained hand-off SDCs, typical-corner view and stricter
-read-back are in place (`doc/releases.rst`, the flow guide's section
-Functional ECO), and the patched sources pass the bench, coverage, mutants,
-the four-state and the `SLOTS` = 48 runs. Its first release run (run 023,
-`runs/023_eco_route.rst`) rebuilt release 1.0's block exactly, but the ECO's
-detailed route did not converge (427 violations, 384 of them M1 and M2
-spacing that no iteration changed), so no release 1.1 block, view or
-sign-off exists yet. Until then `handoff/` holds release 1.0's views, whose
-66 combinational reset arcs the new read-back rejects.
-
-No sign-off item and no own check of release 1.0 is open. These limits
-remain, each written down where it is measured:
+Open: no sign-off item and no own check. These limits remain, each written
+down where it is measured:
 
 - The placement stage margin is 160 ps, 17.6% of the period, against an aim of
-  10%. Its 99th-percentile loss was 146.1 ps in run 022
+  10%. Its 99th-percentile loss was 145.6 ps in run 024
   (`runs/stage_margins.rst`).
 - The clock tree report reads 63.2 ps of slew at SS at one register-file clock
   buffer (`macro_clkbuf_1/Y`). The sign-off limit of 60 ps applies at TT,
-  where the routed block reads 47.9 ps, and the SDC sets no clock-path
-  transition limit.
-- In release 1.0, `fab_rst_n` reaches `ahb_hresp`, `ahb_hreadyout` and
-  `ahb_hrdata` through logic only, and its views carry the arcs. Release 1.1
-  removes them.
-- Three mutants of the full draw and four of the control draw survive. The
-  verification document gives for each why no output that the interface
-  defines can change, and none has a proof of that.
+  where the routed block reads 47.5 ps, and the SDC sets no clock-path
+  transition limit. The ECO left the tree as it was.
+- Three mutants of the full draw and four of the control draw survive, among
+  them the ingress read enable stuck at 1 and the read-side drain of six
+  frames. The verification document gives for each why no output that the
+  interface defines can change, and none has a proof of that.
 - The macro timing and power are the kit's typical-only stand-ins, so every
   figure that rests on them is an estimate. Dynamic drop and current density
   are not measured.
+- Scan shift in the hand-off SDCs times correctly only with the kit's
+  sequential Liberty edited as the sign-off edits it (integration notes,
+  section Mode constraints).
+- A detailed route of a final database read from disk does not converge on
+  this block (DRT-1231 on an untouched pin, run 024's record), so an ECO after
+  the route must start from the global-routed block and route it again.
 
 ## Tools
 
@@ -135,15 +139,17 @@ installs the Debian packages it needs.
 | `make model` | installs rumur and a C compiler where missing, then runs the Murphi models (about five minutes, outside CI) |
 | `make slots48`, `make four-state` | the `SLOTS` = 48 run and the four-state reset simulation |
 | `make place`, `make finish` | the flow from RTL to detailed placement, or to the GDS, in `build/flow` |
-| `make signoff` | release 1.0's flow to GDS, the functional ECO, release 1.1's hand-off views and their read-back, `signoff run` on `signoff/aucilla_tst_eco.toml`, then every own check; fails if any of them fails |
-| `make eco-sources`, `make eco-handoff` | the patched RTL and bench of release 1.1 in `build/eco`; the ECO on release 1.0's routed block and release 1.1's views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode and corner) in `build/handoff`, then their read-back |
-| `make handoff` | release 1.0's views, which fail the new read-back on their reset arcs |
+| `make signoff` | release 1.0's flow to global route, the functional ECO and the rest of the flow to GDS, release 1.1's hand-off views and their read-back, `signoff run` on `signoff/aucilla_tst_eco.toml`, then every own check; fails if any of them fails |
+| `make eco-sources`, `make eco-handoff` | the patched RTL and bench of release 1.1 in `build/eco`; the ECO on release 1.0's global-routed block, its route and release 1.1's views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode and corner) in `build/handoff`, then their read-back |
+| `make -f flow/flow.mk handoff` | release 1.0's block and views, which fail the new read-back on their reset arcs |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
-The release run (run 022) took 3 h 13 min from RTL to the hand-off views on
-fourteen threads (`THREADS=14 CPU_SET=0-13`), 2 h 17 min of it in detailed
-route and the routed-block ECO with its net split, with 31.4 GB at its peak.
-The sign-off then took 33 min and the own checks 11 min.
+In run 024, release 1.1's release run, release 1.0's flow to global route
+took 1 h 01 min on fourteen threads (`THREADS=14`), the ECO with its
+resynthesis 5 min, and the route stage 2 h 29 min (detailed route 1 h 38 min,
+then the routed-block ECO), with 30.0 GB at its peak. Fill, the final report,
+the GDS and the views took 20 min more. The sign-off then took 32 min
+and the own checks 16 min.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
@@ -160,4 +166,4 @@ committed files.
 - `runs/README.rst`: the table of runs and a record of each
 - `doc/releases.rst`: what release 1.1 changes from release 1.0
 - `eco/`: release 1.1's RTL and bench patches, ECO script and design description
-- `handoff/`: the LEF and the slow and fast Liberty views of release 1.0 (run 022), written by `make handoff`
+- `handoff/`: release 1.1's LEF, slow, typical and fast Liberty views and mode SDCs (run 024), written by `make eco-handoff`
