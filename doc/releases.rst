@@ -39,7 +39,7 @@ edit, so the ECO now starts one stage earlier.
      - slow and fast
      - slow, typical and fast
    * - Hand-off SDCs
-     - copies of ``constraints/``, which source a helper of the sign-off installation and resolve the port
+     - copies of ``constraints/``, which source a procedure file of the sign-off installation and resolve the port
        budgets when they are read
      - one per mode and corner, with the budgets resolved to a reference pin of the routed block, reading no
        other file

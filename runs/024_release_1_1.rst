@@ -45,7 +45,7 @@ development runs on run 022's block, each on fourteen threads, placed the cause 
   the same pin with 101 violations at 30%.
 
 So a detailed route of release 1.0's final database read from disk does not converge, whatever the ECO does.
-The route stage's own routed-block ECO, in the session that routed every net, goes from about 500 violations
+The route stage's own routed-block ECO, in the openroad process that routed every net, goes from about 500 violations
 to none (run 022, and this run). The ECO therefore edits ``5_1_grt.odb``, updates the global routes of the
 changed nets, and leaves the rest to release 1.0's route stage::
 
