@@ -6,7 +6,9 @@ Release 1.1
 
 Release 1.1 is commit ``effad7a``, signed off by run 024 (``runs/024_release_1_1.rst``) with SIGNOFF PASS
 under ``--release`` and every own check passing. It replaces release 1.0 in the chip with the same outline,
-pins and LEF.
+pins and LEF. Run 025 (``runs/025_release_1_1_repeat.rst``) repeated the release in one ``make signoff`` with
+``--release`` from a clean clone of ``01bd68b`` and an empty build. It rebuilt the same block and views byte for
+byte and passed in the same way.
 
 The AHB outputs (``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[63:0]``) are now driven from the slave's
 registers alone, and ``fab_rst_n`` reaches them only through those registers. Release 1.0 forced them idle from

@@ -490,3 +490,11 @@ What is not covered
 * Clock gating is judged only at the outputs. Scan shift is covered by its own
   simulation, not by this bench, and ``scan_out`` is not compared because it
   carries the chains in the netlist.
+* The sign-off's ``rtl`` check, which compares the synthesized netlist with the
+  RTL, proves the next state of 10,666 of its 10,682 registers. The other 16
+  are the eight ingress ``parity_error`` registers and the eight ``egr_parity``
+  output registers, whose next states are exclusive-OR trees over 65 and 64
+  bits, and its SAT run leaves them undecided. They rest on its 64 random runs of 20,000 cycles, which found no
+  difference, so for them the check is a simulation, not a proof (runs 022,
+  024 and 025). The ``equiv`` check between the synthesized and the final
+  netlist proves every register.

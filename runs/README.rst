@@ -238,6 +238,15 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,271 cells and 6,661 macros, 49.8%
+   * - `025 <025_release_1_1_repeat.rst>`_
+     - release 1.1 from a clean clone of ``01bd68b`` in one ``make signoff``, identical to run 024's
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +18.1 (after the swaps)
+     - 0
+     - +12.8 at SS, +9.3 at FF
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,271 cells and 6,661 macros, 49.8%
 
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.

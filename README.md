@@ -28,6 +28,7 @@ The block is signed off and released as version 1.1, which replaces version
 |---|---|---|---|
 | 1.0 | `8e12f3c` | run 022, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` from a clean checkout | **SIGNOFF PASS** (31 passed, none pending), every own check passed, `make signoff` exit 0 |
 | 1.1 | `effad7a` | run 024, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` in a clean clone whose build started empty (see below) | **SIGNOFF PASS** (32 passed, none pending), every own check passed, `make signoff` exit 0 |
+| 1.1, repeated | `01bd68b` (documents only since `effad7a`) | run 025, the same command as one invocation in a clean clone of `01bd68b` with an empty build | **SIGNOFF PASS** (32 passed, none pending), every own check passed, exit 0, every view and figure identical to run 024's |
 
 Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
 outputs from registers, so that no input reaches an output through gates
@@ -42,8 +43,11 @@ commit `99cae86`. `signoff run --record` on the same build renewed
 `runs/signoff.csv`. It failed only `frozen` and a goal, on eight cells that
 release 1.0's own route stage moves as well, and commit `effad7a` lists them
 with that reason. The sign-off with its release bars and the project's own
-checks then ran on commit `effad7a`. Nothing is open in `signoff/pending`. The figures below come
-from run 024 at commit `effad7a`, beside release 1.0's from run 022.
+checks then ran on commit `effad7a`. Run 025 (`runs/025_release_1_1_repeat.rst`) then made the
+release in one `make signoff SIGNOFF_ARGS=--release` from a clean clone of `01bd68b` with an empty build,
+in 4 h 31 min. It rebuilt run 024's block and views byte for byte and gave the same sign-off report. Nothing
+is open in `signoff/pending`. The figures below come from run 024 at commit `effad7a`, which run 025
+repeated exactly, beside release 1.0's from run 022.
 
 | Target | Specification | Release 1.0 (run 022) | Release 1.1 (run 024) | Check |
 |---|---|---|---|---|
@@ -116,6 +120,10 @@ down where it is measured:
 - Scan shift in the hand-off SDCs times correctly only with the kit's
   sequential Liberty edited as the sign-off edits it (integration notes,
   section Mode constraints).
+- The sign-off's `rtl` check leaves 16 registers undecided, the parity
+  registers of the ingress and egress ports, and judges them by 64 random runs
+  of 20,000 cycles instead (verification document, section What is not
+  covered).
 - A detailed route of a final database read from disk does not converge on
   this block (DRT-1231 on an untouched pin, run 024's record), so an ECO after
   the route must start from the global-routed block and route it again.
@@ -149,7 +157,9 @@ took 1 h 01 min on fourteen threads (`THREADS=14`), the ECO with its
 resynthesis 5 min, and the route stage 2 h 29 min (detailed route 1 h 38 min,
 then the routed-block ECO), with 30.0 GB at its peak. Fill, the final report,
 the GDS and the views took 20 min more. The sign-off then took 32 min
-and the own checks 16 min.
+and the own checks 16 min. Run 025 made the whole of `make signoff` in one
+invocation in 4 h 31 min on the same fourteen threads, with 30.0 GB at its
+peak.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
