@@ -2,9 +2,7 @@
 
 SHELL := /bin/bash
 DESIGN := aucilla_tst
-# Release 1.1 is release 1.0's block after the functional ECO, and has its own configuration
-BASE_CONFIG := signoff/$(DESIGN).toml
-CONFIG := signoff/$(DESIGN)_eco.toml
+CONFIG := signoff/$(DESIGN).toml
 SIGNOFF ?= signoff
 
 .PHONY: all lint bench model model-packages model-test vectors slots48 four-state flow place ci ci-signoff ci-early signoff signoff-run \
@@ -35,33 +33,26 @@ include tests/tests.mk
 # Flow to GDS and hand-off views
 include flow/flow.mk
 
-# Release 1.1, the functional ECO on release 1.0's global-routed block
-include eco/eco.mk
-
 # Project measurements and the scan shift simulation
 include scripts/metrics.mk
 include tests/scan/scan.mk
 include tests/power/power.mk
 
 # Sign-off groups that CI runs
-ci-signoff: eco-sources
+ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 ci-early: ci-place
-	$(SIGNOFF) run $(BASE_CONFIG) --early build/flow/results/asap7/aucilla_tst/ci/3_3_place_gp_legal.odb --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/aucilla_tst/ci/3_3_place_gp_legal.odb --out build/signoff-early
 
 ci: model-test vectors four-state ci-signoff ci-early
 
-# Whole sign-off from RTL: release 1.0's flow to global route, the ECO to GDS, the sign-off command, then the own checks
+# Whole sign-off from RTL: the flow to GDS and the hand-off views, the sign-off command, then the own checks
 OWN_CHECKS := scan-shift four-state slvt outline stage-margins rc-correlation idle-power
-ECO_FINAL := build/flow/results/asap7/aucilla_tst/eco
-OWN_CHECK_FILES := NETLIST=$(ECO_FINAL)/6_final.v SLVT_ODB=$(ECO_FINAL)/6_final.odb \
-	FINAL_ODB=$(ECO_FINAL)/6_final.odb FINAL_SPEF=$(ECO_FINAL)/6_final.spef IDLE_RESULTS=$(CURDIR)/$(ECO_FINAL) \
-	IDLE_SIGNOFF=$(CURDIR)/build/signoff/$(DESIGN)-eco
 
-signoff: eco-handoff
+signoff: handoff
 	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks $(OWN_CHECK_FILES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # Renew runs/signoff.csv with SIGNOFF_ARGS=--record

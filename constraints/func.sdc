@@ -18,7 +18,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold scan shift off as well. The implementation flow leaves it free (FLOW_SCAN_FREE), so that scan_en gets a
 # buffer tree and the shift paths get hold repair.
 if { ![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE) } {
-  # Hold scan shift off, because this mode times the functional paths only
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -86,7 +86,8 @@ module tst_ahb_slave #(
   assign accept = write_phase_q && write_ready && !core_in_reset;
   assign refuse = write_phase_q && !accept && (core_in_reset || armed);
 
-  assign write = accept;
+  // Keep the FIFO closed from the first cycle of the reset
+  assign write = accept && !fab_rst;
   assign write_data = ahb_hwdata;
 
   always_ff @(posedge fab_clk) begin
@@ -103,9 +104,11 @@ module tst_ahb_slave #(
     end
   end
 
-  // Drive the data phase response, idle from the first cycle of the reset
-  assign ahb_hreadyout = fab_rst || (!error_first_q && !(write_phase_q && !accept));
-  assign ahb_hresp = !fab_rst && (error_first_q || error_second_q || refuse);
-  assign ahb_hrdata = fab_rst ? '0 : hrdata_q;
+  // Drive the data phase response from the registers
+  // The raw reset reaches no output. The registers clear on the first fab_clk edge of the reset, and that gives
+  // the idle response, so the chip times no reset path into its AHB interconnect.
+  assign ahb_hreadyout = !error_first_q && !(write_phase_q && !accept);
+  assign ahb_hresp = error_first_q || error_second_q || refuse;
+  assign ahb_hrdata = hrdata_q;
 
 endmodule

@@ -82,7 +82,7 @@ module tst_req_fifo (
 
   assign write_pointer_next = write_pointer_q + 4'd1;
   assign full = write_gray_q == {~read_gray_seen[3:2], read_gray_seen[1:0]};
-  assign write_ready = !fab_rst && !fab_link_rst && !full;
+  assign write_ready = !fab_link_rst && !full;
 
   always_ff @(posedge fab_clk) begin
     if (fab_link_rst) begin

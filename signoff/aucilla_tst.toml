@@ -9,6 +9,24 @@ synth = "build/flow/results/asap7/aucilla_tst/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/aucilla_tst/base/6_final.odb"
 gds = "build/flow/results/asap7/aucilla_tst/base/6_final.gds"
 
+# Release 2.0 recovery targets of the specification
+# The die cap is on the outline check's basis, which counts the taps with the routed standard cells.
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.0
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "die_area_um2"
+max = 32200
+
 # Hazards of the design review, each planted where the bench must catch it
 # S1: carried resets synchronized on release only
 [[fault]]
@@ -39,3 +57,47 @@ fails = "bench:run/test=remove"
 [[fault]]
 patch = "tests/faults/held_slot_late.patch"
 fails = "bench:run/test=swap"
+
+# E1: AHB outputs forced idle by the raw fab_rst_n pin in the cycle before the first fab_clk edge of the reset
+[[fault]]
+patch = "tests/faults/reset_outputs_from_pin.patch"
+fails = "bench:run/test=reset_fab"
+[[rebuilt]]
+committed = "handoff/aucilla_tst.lef"
+built = "build/handoff/aucilla_tst.lef"
+
+[[rebuilt]]
+committed = "handoff/aucilla_tst_slow.lib"
+built = "build/handoff/aucilla_tst_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/aucilla_tst_fast.lib"
+built = "build/handoff/aucilla_tst_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/aucilla_tst_typical.lib"
+built = "build/handoff/aucilla_tst_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/func_slow.sdc"
+built = "build/handoff/func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/func_typical.sdc"
+built = "build/handoff/func_typical.sdc"
+
+[[rebuilt]]
+committed = "handoff/func_fast.sdc"
+built = "build/handoff/func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_slow.sdc"
+built = "build/handoff/scan_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_typical.sdc"
+built = "build/handoff/scan_shift_typical.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_shift_fast.sdc"
+built = "build/handoff/scan_shift_fast.sdc"

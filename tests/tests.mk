@@ -3,13 +3,13 @@
 TB_BUILD := build/tb
 TB_CPUS ?= 0,1
 TB_RUNS := workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle
-TB_SOURCES := build/eco/tb/aucilla_tst_tb.sv
-TB_READY := build/eco/READY
+TB_SOURCES := tb/aucilla_tst_tb.sv
+TB_READY := rtl/READY
 TB_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_PYTHON := $(shell python3 -c 'import pytest' 2>/dev/null && echo python3 || echo /usr/bin/python3)
 
-# Build the bench as the sign-off does and run every run, on release 1.1's sources
-bench: eco-sources
+# Build the bench as the sign-off does and run every run
+bench:
 	@test -f $(TB_READY) || { echo "bench: $(TB_READY) is missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/bench
 	@echo "bench: building in $(TB_BUILD)/bench"
@@ -59,11 +59,11 @@ vectors:
 	exit $$stale
 
 # Bench at SLOTS = 48
-slots48: eco-sources
+slots48:
 	TB_BUILD=$(TB_BUILD) tests/slots48/run.sh
 
-# Four-state reset simulation in Icarus, on release 1.1's RTL
-FOUR_STATE_FILES ?= build/eco/READY
+# Four-state reset simulation in Icarus
+FOUR_STATE_FILES ?= rtl/READY
 
-four-state: eco-sources
+four-state:
 	tests/four_state/run.sh $(FOUR_STATE_FILES)

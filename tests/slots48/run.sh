@@ -7,9 +7,9 @@ build="${TB_BUILD:-build/tb}/slots48"
 runs="${TB_SLOTS48_RUNS:-workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle}"
 mkdir -p "$build"
 
-# Build the bench with the design at SLOTS = 48, from release 1.1's sources unless told otherwise
-ready="${SLOTS48_READY:-build/eco/READY}"
-bench="${SLOTS48_BENCH:-build/eco/tb/aucilla_tst_tb.sv}"
+# Build the bench with the design at SLOTS = 48
+ready="${SLOTS48_READY:-rtl/READY}"
+bench="${SLOTS48_BENCH:-tb/aucilla_tst_tb.sv}"
 test -f "$ready" || { echo "slots48: $ready is missing"; exit 1; }
 echo "slots48: building in $build"
 taskset -c "${TB_CPUS:-0,1}" verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
