@@ -21,8 +21,13 @@ assignment in the middle and the south.
 
 ## Status
 
-The block is signed off and released as version 1.1, which replaces version
-1.0 in the chip with the same outline, pins and LEF.
+Release 1.1 is the signed-off release, and the one in the chip. Release 2.0,
+which recovers standard-cell area and power with the same ports, pins and
+function, is in progress on `main` and is not signed off. At `main` the
+repository holds one design: release 1.1's RTL, with the AHB-Lite output
+patch folded into `rtl/`, and release 1.1's bench, which is locked. `make
+signoff` takes that RTL through the whole flow from synthesis. Release 2.0's
+recovery targets stand in `signoff/pending` until its release run.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -30,12 +35,17 @@ The block is signed off and released as version 1.1, which replaces version
 | 1.1 | `effad7a` | run 024, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` in a clean clone whose build started empty (see below) | **SIGNOFF PASS** (32 passed, none pending), every own check passed, `make signoff` exit 0 |
 | 1.1, repeated | `01bd68b` (documents only since `effad7a`) | run 025, the same command as one invocation in a clean clone of `01bd68b` with an empty build | **SIGNOFF PASS** (32 passed, none pending), every own check passed, exit 0, every view and figure identical to run 024's |
 
+Releases 1.0 and 1.1 are rebuilt from their own commits: check out the
+commit, link `build/` to an empty folder, and run the command in the table.
+Their sign-off records are runs 022 and 024. Against the lock of today, their
+`lock` item fails, because `tb/` at those commits holds release 1.0's bench
+and not the locked bench of release 1.1.
+
 Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
 outputs from registers, so that no input reaches an output through gates
-(`doc/releases.rst`). The ECO copies the new output cones into release 1.0's
-global-routed block, and release 1.0's route stage routes it. Release 1.0
-stays buildable from its commit, and `make finish` at any later commit still
-rebuilds its block. Run 024 (`runs/024_release_1_1.rst`) built release 1.0's
+(`doc/releases.rst`). The ECO copied the new output cones into release 1.0's
+global-routed block, and release 1.0's route stage routed it. Run 024
+(`runs/024_release_1_1.rst`) built release 1.0's
 flow to global route in a clean clone of `b3a6d68` with an empty build, took
 the ECO of commit `a0e7ee1` by fast-forward (no input of the earlier stages
 differs), and built the ECO and the rest of the flow. Its views went into
@@ -45,9 +55,10 @@ release 1.0's own route stage moves as well, and commit `effad7a` lists them
 with that reason. The sign-off with its release bars and the project's own
 checks then ran on commit `effad7a`. Run 025 (`runs/025_release_1_1_repeat.rst`) then made the
 release in one `make signoff SIGNOFF_ARGS=--release` from a clean clone of `01bd68b` with an empty build,
-in 4 h 31 min. It rebuilt run 024's block and views byte for byte and gave the same sign-off report. Nothing
-is open in `signoff/pending`. The figures below come from run 024 at commit `effad7a`, which run 025
-repeated exactly, beside release 1.0's from run 022.
+in 4 h 31 min. It rebuilt run 024's block and views byte for byte and gave the same sign-off report.
+The figures below come from run 024 at commit `effad7a`, which run 025
+repeated exactly, beside release 1.0's from run 022. The hand-off views in `handoff/` are still
+release 1.1's.
 
 | Target | Specification | Release 1.0 (run 022) | Release 1.1 (run 024) | Check |
 |---|---|---|---|---|
@@ -77,7 +88,7 @@ repeated exactly, beside release 1.0's from run 022.
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20, the same survivors | sign-off `mutants` |
 | Planted faults | each review hazard caught | 6 of 6 | 7 of 7, with release 1.0's reset behaviour | sign-off `faults` |
 | Frozen block | release 1.0's pins, outline, tree and placement | not applicable | pins, pin order, outline, clock tree and placement kept; 79 cells added, 67 removed, 8 moved as in release 1.0, 4 resized | sign-off `frozen`, `goals` |
-| Hand-off views | read back against the design | pass (worst ingress setup 319.0 of 499 ps) | pass (worst ingress setup 319.5 of 499 ps), LEF identical to release 1.0's | `make eco-handoff`, sign-off `rebuilt` |
+| Hand-off views | read back against the design | pass (worst ingress setup 319.0 of 499 ps) | pass (worst ingress setup 319.5 of 499 ps), LEF identical to release 1.0's | `make eco-handoff` at `effad7a`, sign-off `rebuilt` |
 | Combinational input-to-output arcs | none in the views | 66 per view (`fab_rst_n` to the AHB outputs) | none at SS, TT or FF | read-back |
 | Protocol models | run clean | both pass, 6.0 and 3.8 million states | not run again, because the protocol did not change | `make model` |
 
@@ -98,10 +109,18 @@ mutants, the project's own checks, each seen to fail on a bad input, release
 1.0 (run 022), and release 1.1 (run 024): the functional ECO that drives the
 AHB-Lite outputs from registers, its test of a fabric reset in mid-transfer,
 its own sign-off configuration with a `[frozen]` table, hand-off SDCs that
-read on their own, and a typical-corner Liberty view.
+read on their own, and a typical-corner Liberty view. At `main`, the
+functional ECO's patches are folded into `rtl/`, and its scripts are retired,
+since they built release 1.1 from release 1.0's block and have nothing to
+patch at `main`.
 
-Open: no sign-off item and no own check. These limits remain, each written
-down where it is measured:
+Open at `main`: release 2.0. Its three recovery targets, standard-cell area
+at most 8,800 um2, standard-cell power at most 17.0 mW at TT on the workload,
+and a die of at most 32,200 um2, stand in `signoff/pending` with release 1.1's
+figures, as does the `rebuilt` comparison, because `handoff/` holds release
+1.1's views. No release 2.0 block has been built yet.
+
+These limits of release 1.1 remain, each written down where it is measured:
 
 - The placement stage margin is 160 ps, 17.6% of the period, against an aim of
   10%. Its 99th-percentile loss was 145.6 ps in run 024
@@ -147,9 +166,8 @@ installs the Debian packages it needs.
 | `make model` | installs rumur and a C compiler where missing, then runs the Murphi models (about five minutes, outside CI) |
 | `make slots48`, `make four-state` | the `SLOTS` = 48 run and the four-state reset simulation |
 | `make place`, `make finish` | the flow from RTL to detailed placement, or to the GDS, in `build/flow` |
-| `make signoff` | release 1.0's flow to global route, the functional ECO and the rest of the flow to GDS, release 1.1's hand-off views and their read-back, `signoff run` on `signoff/aucilla_tst_eco.toml`, then every own check; fails if any of them fails |
-| `make eco-sources`, `make eco-handoff` | the patched RTL and bench of release 1.1 in `build/eco`; the ECO on release 1.0's global-routed block, its route and release 1.1's views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode and corner) in `build/handoff`, then their read-back |
-| `make -f flow/flow.mk handoff` | release 1.0's block and views, which fail the new read-back on their reset arcs |
+| `make signoff` | the flow from RTL to GDS, the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode and corner) in `build/handoff` and their read-back, `signoff run` on `signoff/aucilla_tst.toml`, then every own check; fails if any of them fails |
+| `make handoff` | the block and its views without the sign-off |
 | `make test-own-checks` | each own check on its bad inputs, which it must reject |
 
 In run 024, release 1.1's release run, release 1.0's flow to global route
@@ -175,5 +193,4 @@ committed files.
 - `doc/verification.rst`: the test plan, figures and mutant survivors
 - `runs/README.rst`: the table of runs and a record of each
 - `doc/releases.rst`: what release 1.1 changes from release 1.0
-- `eco/`: release 1.1's RTL and bench patches, ECO script and design description
-- `handoff/`: release 1.1's LEF, slow, typical and fast Liberty views and mode SDCs (run 024), written by `make eco-handoff`
+- `handoff/`: release 1.1's LEF, slow, typical and fast Liberty views and mode SDCs (run 024), which `make eco-handoff` wrote at commit `effad7a`
