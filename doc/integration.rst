@@ -14,8 +14,8 @@ time and test it on your chip.
 
 Each measured figure below sits in a table with its source. They come from
 run 024, the release run of version 1.1 (SIGNOFF PASS with ``--release``),
-and from the views that its ``make eco-handoff`` wrote, which are the ones
-committed in ``handoff/``.
+and from the views that its ``make eco-handoff`` wrote at commit
+``effad7a``, which are the ones committed in ``handoff/``.
 
 Pin map
 -------
@@ -596,9 +596,9 @@ Hand-off views
 ``build/handoff``. ``make handoff-views`` writes the views of a block that is
 already routed and never starts the flow (for example
 ``make handoff-views VARIANT=gates2 HANDOFF_DIR=build/gates2-views``).
-``make eco-handoff`` runs the functional ECO on release 1.0's global-routed
-block and writes the views of the result into ``build/handoff`` in the same
-way. How they are written is described in the Hand-off views section of the
+Release 1.1's views came from ``make eco-handoff`` at commit ``effad7a``,
+which ran the functional ECO on release 1.0's global-routed block and wrote
+the views of the result in the same way. How they are written is described in the Hand-off views section of the
 implementation flow guide.
 
 .. list-table::

@@ -752,10 +752,8 @@ Run 009 was built from commit ``28d1221``, which has the first two changes
 and not the later ones. Run 011 was built from commit ``e89b815``, which has
 the first three.
 
-Release 1.1 is a functional ECO on release 1.0. ``rtl/`` and the flow stay as
-release 1.0 has them, so that ``make`` rebuilds release 1.0's block.
-The change is the patch ``eco/rtl.patch``, which ``make eco-sources`` applies to
-a copy under ``build/eco/``. It drives the AHB outputs from the slave's
-registers (see Resets) and changes nothing else. The ECO script copies the new
-output cones into release 1.0's block after its global route, and release
-1.0's route stage then routes it, as the flow's README describes.
+Release 1.1 was a functional ECO on release 1.0. It drives the AHB outputs
+from the slave's registers (see Resets) and changes nothing else. Its patch
+is now part of ``rtl/``, and the block is built from that RTL by the whole
+flow. Release 1.1's own block, routed by the ECO on release 1.0's global-routed
+block, is rebuilt from its commit ``effad7a``.

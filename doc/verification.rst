@@ -12,13 +12,12 @@ keeps its own record of every sampled ingress word, and checks every output
 in every cycle against the model's tables and the rules of the interface
 document.
 
-Release 1.1 changes the AHB outputs' reset behaviour by a functional ECO, so
-its RTL and bench are release 1.0's with the patches ``eco/rtl.patch`` and
-``eco/tb.patch``. ``make eco-sources`` writes the patched copies to
-``build/eco/``, and ``signoff/aucilla_tst_eco.toml`` signs them off with the
-same runs. ``make bench``, ``make slots48`` and ``make four-state`` build from
-those copies, and the checks below are those of release 1.1 unless a line says
-otherwise.
+Release 1.1 changed the AHB outputs' reset behaviour by a functional ECO,
+whose RTL and bench patches are now part of ``rtl/`` and ``tb/``. The bench in
+``tb/`` is release 1.1's and is held fixed while the register style changes.
+``make bench``, ``make slots48`` and ``make four-state`` build from ``rtl/``
+and ``tb/``, and ``signoff/aucilla_tst.toml`` signs them off. The figures
+below are those of release 1.1 unless a line says otherwise.
 
 Running the checks
 ------------------
@@ -395,8 +394,8 @@ The sign-off's faults check plants each hazard of the Aucilla-TST design
 review, and a late load of the held enable slot after a swap from an empty
 configuration, in a copy of the project. The bench run named for each must
 fail on it while it passes on the clean copy. Each fault is a short patch in
-``tests/faults`` and a ``[[fault]]`` entry in ``signoff/aucilla_tst_eco.toml``. You
-run them with ``signoff run signoff/aucilla_tst_eco.toml --only project``, which
+``tests/faults`` and a ``[[fault]]`` entry in ``signoff/aucilla_tst.toml``. You
+run them with ``signoff run signoff/aucilla_tst.toml --only project``, which
 builds the bench once for each patch and takes about seven minutes on three
 cores.
 
@@ -449,14 +448,10 @@ cores.
    * - ``reset_outputs_from_pin``
      - E1
      - Release 1.0's AHB outputs, forced idle from the ``fab_rst_n`` pin through
-       gates in the cycle before the first reset edge. The patch applies to the
-       patched copy in ``build/eco``.
+       gates in the cycle before the first reset edge.
      - ``reset_fab``
      - caught (edge 0 shows the idle response in a held write, a read and an
        ERROR)
-
-For release 1.1 the first six patches still apply to ``rtl/``, and the fault's
-build step (``make -B eco-sources``) applies the release 1.1 patches on top.
 
 Every fault is caught, so there is no miss to list. The last run of the check
 gave ``PASS faults 6 of 6 items passed`` for release 1.0.
