@@ -71,7 +71,7 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Bad inputs that each own check must reject
-test-own-checks: test-metrics test-scan-shift test-idle-power test-floorplan-check
+test-own-checks: test-metrics test-scan-shift test-idle-power test-floorplan-check test-four-state
 
 clean:
 	rm -rf build/*

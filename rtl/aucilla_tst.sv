@@ -335,7 +335,6 @@ module aucilla_tst #(
 
   tst_crossbar u_crossbar (
     .clk         (crossbar_clk),
-    .rst         (core_rst),
     .select_word (select_word),
     .in_data     (read_data),
     .in_valid    (read_valid),

@@ -2,7 +2,6 @@
 
 module tst_crossbar (
   input  logic             clk,
-  input  logic             rst,
   input  logic [63:0]      select_word,
   input  logic [7:0][63:0] in_data,
   input  logic [7:0]       in_valid,
@@ -14,27 +13,21 @@ module tst_crossbar (
   logic [7:0][63:0] out_data_q;
   logic [7:0]       out_valid_q;
 
-  // Register the input port of each output, lane o of the select word
+  // Register the input port of each output, lane o of the select word.
+  // Nothing in the crossbar is reset. A lane that no branch has written
+  // holds an unknown select, and the egress port reads the output only at
+  // its own output enable, for which the lane is written.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      select_q <= '0;
-    end else begin
-      for (int o = 0; o < 8; o++) begin
-        select_q[o] <= select_word[8*o +: 3];
-      end
+    for (int o = 0; o < 8; o++) begin
+      select_q[o] <= select_word[8*o +: 3];
     end
   end
 
   // Switch, one independent select per output
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_data_q  <= '0;
-      out_valid_q <= '0;
-    end else begin
-      for (int o = 0; o < 8; o++) begin
-        out_data_q[o]  <= in_data[select_q[o]];
-        out_valid_q[o] <= in_valid[select_q[o]];
-      end
+    for (int o = 0; o < 8; o++) begin
+      out_data_q[o]  <= in_data[select_q[o]];
+      out_valid_q[o] <= in_valid[select_q[o]];
     end
   end
 

@@ -23,7 +23,9 @@ module tst_req_fifo (
   logic        link_request_q;
   logic [3:0]  write_pointer_q;
   logic [3:0]  write_gray_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][63:0] entry_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic        core_reset_seen;
   logic        core_link_seen;
   logic [3:0]  read_gray_seen;
@@ -94,27 +96,25 @@ module tst_req_fifo (
     end
   end
 
-  // The entries take a clock edge only on a write or a link reset, so that
-  // an idle host interface stops their clock. The gate is open in scan mode.
-  logic        entry_clock_enable;
-  logic        entry_clk;
+  // Give each entry its own gate, open only for its own write or a link
+  // reset, in place of a bank gate and a hold mux. The entries have no
+  // reset, because the core side reads an entry only once the synchronized
+  // write pointer has passed it.
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
 
-  assign entry_clock_enable = fab_link_rst || write;
+    assign entry_write = write && write_pointer_q[2:0] == 3'(i);
 
-  tst_clock_gate u_entry_gate (
-    .clk         (fab_clk),
-    .enable      (entry_clock_enable),
-    .test_enable (scan_mode),
-    .gated_clk   (entry_clk)
-  );
+    tst_clock_gate u_entry_gate (
+      .clk         (fab_clk),
+      .enable      (entry_write || fab_link_rst),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge entry_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (fab_link_rst) begin
-        entry_q[i] <= '0;
-      end else if (write && write_pointer_q[2:0] == 3'(i)) begin
-        entry_q[i] <= write_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= write_data;
     end
   end
 

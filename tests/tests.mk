@@ -67,3 +67,5 @@ FOUR_STATE_FILES ?= rtl/READY
 
 four-state:
 	tests/four_state/run.sh $(FOUR_STATE_FILES)
+
+include tests/four_state/four_state.mk
