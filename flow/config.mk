@@ -44,8 +44,17 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export DIE_AREA = 0 0 154 216
-export CORE_AREA = 1.08 1.08 152.874 214.92
+# Routed standard-cell area with taps, um2, from which flow/floorplan/outline.py sizes the die at 50% utilization
+# and 1.4 tall to 1 wide. It is the release 2.0 cap of 8,800 um2 plus about 230 um2 of taps, to be replaced by the
+# measured figure of the first routed block of the new RTL.
+export FLOORPLAN_CELL_AREA = 9030
+FLOORPLAN_OUTLINE := $(shell python3 $(FLOW_DIR)/floorplan/outline.py --cell-area $(FLOORPLAN_CELL_AREA) \
+	--lef-dir $(FLOW_HOME)/platforms/asap7/lef)
+ifneq ($(words $(FLOORPLAN_OUTLINE)),8)
+  $(error the outline could not be derived from FLOORPLAN_CELL_AREA, see the message of floorplan/outline.py)
+endif
+export DIE_AREA = $(wordlist 1,4,$(FLOORPLAN_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(FLOORPLAN_OUTLINE))
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
@@ -53,6 +62,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 # each register file's write clock also the hold cells that repair after the tree put ahead of its write inputs.
 # The hook before the tree takes it off again. Table from make -f flow/flow.mk report-tree-latency.
 export PRE_TREE_LATENCY = $(FLOW_DIR)/clock/tree_latency.tsv
+# A gate that the last routed tree did not have takes the row of the gate whose registers it takes over. The
+# request FIFO's entry gates replace its bank gate; gates below another gate are found from the tree.
+export TREE_LATENCY_TAKEOVER = u_req_fifo.g_entry*.u_entry_gate.u_icg u_req_fifo.u_entry_gate.u_icg
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl

@@ -30,8 +30,8 @@ OPENROAD = taskset -c $(CPU_SET) openroad -no_init -no_splash -threads $(THREADS
 CHECK_FLOORPLAN = taskset -c $(CPU_SET) openroad -python -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.py \
 	--config $(FLOW_DIR)/config.mk --platform-config $(PLATFORM_DIR)/config.mk
 
-DIE_AREA := $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/config.mk)
-CORE_AREA := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_DIR)/config.mk)
+DIE_AREA = $(shell $(ORFS) print-DIE_AREA | sed -n 's/^DIE_AREA: //p')
+CORE_AREA = $(shell $(ORFS) print-CORE_AREA | sed -n 's/^CORE_AREA: //p')
 
 .PHONY: platform floorplan-tcl synth floorplan place ci-place ci-place-run check-floorplan test-floorplan-check \
 	report-place image early clean-flow cts route finish handoff report-cts image-routed \
@@ -44,12 +44,20 @@ $(PLATFORM_DIR)/.generated: $(FLOW_DIR)/tech/make_platform.py
 	$(PYTHON_EXE) $(FLOW_DIR)/tech/make_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
 
 # Floorplan scripts
-floorplan-tcl: $(FLOW_DIR)/floorplan/macros.tcl
+# The macro and pin scripts query the block at floorplan time, so ORFS sees neither a new outline nor a change to
+# the wall geometry that both scripts source. Both go into a record, and the floorplan is run again when it changes.
+FLOORPLAN_RECORD = $(RESULTS)/2_floorplan_outline.txt
 
-$(FLOW_DIR)/floorplan/macros.tcl $(FLOW_DIR)/floorplan/pins.tcl &: $(FLOW_DIR)/floorplan/floorplan.py $(FLOW_DIR)/config.mk
-	$(PYTHON_EXE) $(FLOW_DIR)/floorplan/floorplan.py --die-area "$(DIE_AREA)" --core-area "$(CORE_AREA)" \
-		--lef-dir $(FLOW_HOME)/platforms/asap7/lef --make-tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
-		--macros $(FLOW_DIR)/floorplan/macros.tcl --pins $(FLOW_DIR)/floorplan/pins.tcl
+floorplan-tcl: platform
+	@mkdir -p $(RESULTS)
+	@record="die $(DIE_AREA) core $(CORE_AREA) walls $$(md5sum < $(FLOW_DIR)/floorplan/walls.tcl | cut -c1-32)"; \
+	echo "floorplan-tcl: $$record"; \
+	case "$$record" in "die  core "*|*" core  walls"*) echo "floorplan-tcl: the flow gives no outline"; exit 1;; esac; \
+	if [ "$$record" != "$$(cat $(FLOORPLAN_RECORD) 2>/dev/null)" ]; then \
+	  echo "floorplan-tcl: outline or wall geometry changed, so the floorplan runs again"; \
+	  rm -f $(RESULTS)/2_1_floorplan.odb; \
+	  echo "$$record" > $(FLOORPLAN_RECORD); \
+	fi
 
 # Synthesis, then the scan swap on its database
 synth: platform
@@ -108,7 +116,7 @@ HANDOFF_MODE_SDC = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff/mode_sdc.tcl LOG_D
 # The read-back loads the kit as the flow sets it up, so it takes the file lists from the flow's own makefile.
 KIT_FILES = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 READBACK = taskset -c $(CPU_SET) openroad -python -no_splash -exit $(FLOW_DIR)/handoff/readback.py \
-	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --pins $(FLOW_DIR)/floorplan/pins.tcl \
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --pins $(RESULTS)/2_1_floorplan_pins.tcl \
 	--lef $(call KIT_FILES,SC_LEF) $(call KIT_FILES,ADDITIONAL_LEFS) \
 	--liberty-slow $(call KIT_FILES,SLOW_LIB_FILES) --liberty-typical $(call KIT_FILES,TYPICAL_LIB_FILES) \
 	--liberty-fast $(call KIT_FILES,FAST_LIB_FILES) \

@@ -86,21 +86,23 @@ module tst_conn_mem #(
     if (rst) begin
       page_q       <= 1'b0;
       page_delay_q <= '0;
-      slot_delay_q <= '0;
     end else begin
       page_q       <= ingress_page;
       page_delay_q <= {page_delay_q[3:1], ingress_page};
-      slot_delay_q <= {slot_delay_q[3:1], slot_t};
     end
   end
 
-  // Capture the dirty slots at the swap
+  // The slot delay has no reset. Its gate is open in reset, so the four
+  // stages hold copies of slot_t long before the reset ends.
+  always_ff @(posedge read_clk) begin
+    slot_delay_q <= {slot_delay_q[3:1], slot_t};
+  end
+
+  // Capture the dirty slots at the swap. The capture has no reset, because
+  // it is read only while the replay count runs, and the count starts with
+  // the swap that loads it.
   always_ff @(posedge replay_clk) begin
-    if (rst) begin
-      replay_map_q <= '0;
-    end else begin
-      replay_map_q <= replay_map;
-    end
+    replay_map_q <= replay_map;
   end
 
   // Mark each replay-map slot as stage t reads it in the first frame after

@@ -114,9 +114,9 @@ module tst_path_assign #(
   logic         active_nonempty_q;
 
   // Standby configuration and active enables
-  logic [127:0] input_busy_q [8];
-  logic [127:0] output_busy_q [8];
-  logic [63:0]  output_slot_q [8];
+  logic [127:0] input_busy_map [8];
+  logic [127:0] output_busy_map [8];
+  logic [63:0]  output_slot_map [8];
   logic [127:0] dirty_q;
   logic [7:0][127:0] enable_input_q;
   logic [7:0][127:0] enable_output_q;
@@ -184,9 +184,7 @@ module tst_path_assign #(
   end
 
   always_ff @(posedge request_clk) begin
-    if (rst) begin
-      decode_q <= '0;
-    end else if (take_head) begin
+    if (take_head) begin
       decode_q <= head_request;
     end
   end
@@ -249,15 +247,17 @@ module tst_path_assign #(
   logic         add_out_of_range;
   logic         remove_out_of_range;
 
-  assign input_map = input_busy_q[input_port];
-  assign output_map = output_busy_q[output_port];
+  assign input_map = input_busy_map[input_port];
+  assign output_map = output_busy_map[output_port];
 
   // The add ahead of this one updates the maps at the end of this cycle, so
-  // its slot and output slot are forwarded here.
-  assign placed_slot = {127'd0, place_valid_q} << standby_addr_q;
+  // its slot and output slot are forwarded here. The slot is selected by
+  // place_valid_q, not shifted by it, because standby_addr_q has no reset and
+  // a shift by an unknown address would make every candidate unknown.
+  assign placed_slot = place_valid_q ? {127'd0, 1'b1} << standby_addr_q : '0;
   assign shares_port = place_input_port_q == input_port || place_output_port_q == output_port;
   assign free_slots = ~(input_map | output_map | (shares_port ? placed_slot : '0)) & LIVE_SLOTS;
-  assign slot_used = output_slot_q[output_port][output_slot]
+  assign slot_used = output_slot_map[output_port][output_slot]
                      || (place_valid_q && place_output_port_q == output_port && place_output_slot_q == output_slot);
 
   assign add_out_of_range = 7'(input_slot) >= 7'(SLOTS) || 7'(output_slot) >= 7'(SLOTS);
@@ -291,9 +291,7 @@ module tst_path_assign #(
   assign remove_done = remove_match_q || remove_exhausted;
 
   always_ff @(posedge request_clk) begin
-    if (rst) begin
-      candidate_q <= '0;
-    end else if (issue_add) begin
+    if (issue_add) begin
       candidate_q <= free_slots;
     end else if (issue_remove) begin
       candidate_q <= output_map;
@@ -312,11 +310,7 @@ module tst_path_assign #(
   end
 
   always_ff @(posedge request_clk) begin
-    if (rst) begin
-      find_request_q <= '0;
-      find_range_q <= 1'b0;
-      find_used_q <= 1'b0;
-    end else if (issue_add) begin
+    if (issue_add) begin
       find_request_q <= decode_q;
       find_range_q <= add_out_of_range;
       find_used_q <= slot_used;
@@ -332,12 +326,7 @@ module tst_path_assign #(
   end
 
   always_ff @(posedge request_clk) begin
-    if (rst) begin
-      place_input_port_q <= '0;
-      place_input_slot_q <= '0;
-      place_output_port_q <= '0;
-      place_output_slot_q <= '0;
-    end else if (find_valid_q) begin
+    if (find_valid_q) begin
       place_input_port_q <= find_request_q[26:24];
       place_input_slot_q <= find_request_q[21:16];
       place_output_port_q <= find_request_q[10:8];
@@ -348,15 +337,17 @@ module tst_path_assign #(
   // Standby port
   always_ff @(posedge clk) begin
     if (rst) begin
-      standby_addr_q <= '0;
       standby_read_q <= 1'b0;
       standby_write_q <= 1'b0;
     end else begin
       standby_read_q <= add_placed || (search_active && found);
       standby_write_q <= place_valid_q;
-      if (add_placed || search_active) begin
-        standby_addr_q <= lowest_slot;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_placed || search_active) begin
+      standby_addr_q <= lowest_slot;
     end
   end
 
@@ -388,29 +379,32 @@ module tst_path_assign #(
   always_ff @(posedge clk) begin
     if (rst) begin
       remove_busy_q <= 1'b0;
-      remove_port_q <= '0;
-      remove_slot_q <= '0;
       compare_valid_q <= 1'b0;
-      compare_slot_q <= '0;
       remove_match_q <= 1'b0;
-      match_slot_q <= '0;
-      match_input_q <= '0;
     end else begin
       if (issue_remove) begin
         remove_busy_q <= 1'b1;
-        remove_port_q <= output_port;
-        remove_slot_q <= output_slot;
       end else if (remove_done) begin
         remove_busy_q <= 1'b0;
       end
 
       compare_valid_q <= standby_read_q && remove_busy_q;
-      compare_slot_q <= standby_addr_q;
       remove_match_q <= hit;
-      if (hit) begin
-        match_slot_q <= compare_slot_q;
-        match_input_q <= standby_rdata_select[8 * remove_port_q +: 3];
-      end
+    end
+  end
+
+  // Keep the search data on the request clock. It is open while a remove is
+  // decoded and for as long as it searches.
+  always_ff @(posedge request_clk) begin
+    if (issue_remove) begin
+      remove_port_q <= output_port;
+      remove_slot_q <= output_slot;
+    end
+
+    compare_slot_q <= standby_addr_q;
+    if (hit) begin
+      match_slot_q <= compare_slot_q;
+      match_input_q <= standby_rdata_select[8 * remove_port_q +: 3];
     end
   end
 
@@ -421,6 +415,7 @@ module tst_path_assign #(
   logic         enable_clock_enable;
   logic         enable_clk;
 
+  // The map gate also opens for every write of the port gates below it
   assign swap_load = frame_next && swap_pending_q;
   assign map_clock_enable = rst || place_valid_q || remove_match_q || clear_now || swap_take_q;
   assign enable_clock_enable = rst || swap_load;
@@ -439,27 +434,13 @@ module tst_path_assign #(
     .gated_clk   (enable_clk)
   );
 
-  // Update the standby maps
+  // Update the dirty map
   always_ff @(posedge map_clk) begin
     if (rst || clear_now) begin
-      for (int p = 0; p < 8; p++) begin
-        input_busy_q[p] <= '0;
-        output_busy_q[p] <= '0;
-        output_slot_q[p] <= '0;
-      end
       dirty_q <= '0;
     end else begin
       if (place_valid_q) begin
-        input_busy_q[place_input_port_q][standby_addr_q] <= 1'b1;
-        output_busy_q[place_output_port_q][standby_addr_q] <= 1'b1;
-        output_slot_q[place_output_port_q][place_output_slot_q] <= 1'b1;
         dirty_q[standby_addr_q] <= 1'b1;
-      end
-
-      if (remove_match_q) begin
-        input_busy_q[match_input_q][match_slot_q] <= 1'b0;
-        output_busy_q[remove_port_q][match_slot_q] <= 1'b0;
-        output_slot_q[remove_port_q][remove_slot_q] <= 1'b0;
       end
 
       if (swap_take_q) begin
@@ -468,17 +449,90 @@ module tst_path_assign #(
     end
   end
 
+  // An add sets one bit in one input and one output map, and a remove clears
+  // them, so each port's maps get a gate of their own below the map gate.
+  // Each gate opens on exactly the terms that write its maps.
+  logic [7:0]   input_set;
+  logic [7:0]   input_clear;
+  logic [7:0]   output_set;
+  logic [7:0]   output_clear;
+  logic [7:0]   input_map_enable;
+  logic [7:0]   output_map_enable;
+  logic [7:0]   input_map_clk;
+  logic [7:0]   output_map_clk;
+
+  for (genvar p = 0; p < 8; p++) begin : g_port_map
+    logic [127:0] input_busy_q;
+    logic [127:0] output_busy_q;
+    logic [63:0]  output_slot_q;
+
+    assign input_set[p] = place_valid_q && place_input_port_q == 3'(p);
+    assign input_clear[p] = remove_match_q && match_input_q == 3'(p);
+    assign output_set[p] = place_valid_q && place_output_port_q == 3'(p);
+    assign output_clear[p] = remove_match_q && remove_port_q == 3'(p);
+    assign input_map_enable[p] = rst || clear_now || input_set[p] || input_clear[p];
+    assign output_map_enable[p] = rst || clear_now || output_set[p] || output_clear[p];
+
+    tst_clock_gate u_input_gate (
+      .clk         (map_clk),
+      .enable      (input_map_enable[p]),
+      .test_enable (scan_mode),
+      .gated_clk   (input_map_clk[p])
+    );
+
+    tst_clock_gate u_output_gate (
+      .clk         (map_clk),
+      .enable      (output_map_enable[p]),
+      .test_enable (scan_mode),
+      .gated_clk   (output_map_clk[p])
+    );
+
+    // Update the input port's busy map
+    always_ff @(posedge input_map_clk[p]) begin
+      if (rst || clear_now) begin
+        input_busy_q <= '0;
+      end else begin
+        if (input_set[p]) begin
+          input_busy_q[standby_addr_q] <= 1'b1;
+        end
+
+        if (input_clear[p]) begin
+          input_busy_q[match_slot_q] <= 1'b0;
+        end
+      end
+    end
+
+    // Update the output port's busy map and output-slot map
+    always_ff @(posedge output_map_clk[p]) begin
+      if (rst || clear_now) begin
+        output_busy_q <= '0;
+        output_slot_q <= '0;
+      end else begin
+        if (output_set[p]) begin
+          output_busy_q[standby_addr_q] <= 1'b1;
+          output_slot_q[place_output_slot_q] <= 1'b1;
+        end
+
+        if (output_clear[p]) begin
+          output_busy_q[match_slot_q] <= 1'b0;
+          output_slot_q[remove_slot_q] <= 1'b0;
+        end
+      end
+    end
+
+    assign input_busy_map[p] = input_busy_q;
+    assign output_busy_map[p] = output_busy_q;
+    assign output_slot_map[p] = output_slot_q;
+  end
+
   // Copy the busy maps at the swap. Their gate opens only in reset and at
-  // the swap, so the flip-flops need no hold path of their own.
+  // the swap, so the flip-flops need no hold path of their own. They need no
+  // reset term either: the busy maps clear on the first edge of a reset, and
+  // the second edge copies them, so the enables are zero from then on.
   always_ff @(posedge enable_clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (rst) begin
-        enable_input_q[p] <= '0;
-        enable_output_q[p] <= '0;
-      end else begin
-        enable_input_q[p] <= input_busy_q[p];
-        enable_output_q[p] <= output_busy_q[p];
-      end
+      enable_input_q[p] <= input_busy_map[p];
+      enable_output_q[p] <= output_busy_map[p];
     end
   end
 

@@ -4,7 +4,7 @@
 import argparse
 import math
 import os
-import re
+import subprocess
 import sys
 
 import odb
@@ -13,6 +13,7 @@ ASPECT = (1.35, 1.45)
 ASPECT_TARGET = 1.4
 UTILIZATION = (45.0, 55.0)
 UTILIZATION_TARGET = 50.0
+OUTLINE_TOLERANCE = 1.0
 FILL_TYPES = {"CORE_SPACER"}
 
 failures = []
@@ -32,18 +33,36 @@ def check(name, ok, detail):
         failures.append(name)
 
 
-def config_box(path, name):
-    for line in open(path):
-        found = re.match(rf"^\s*export\s+{name}\s*:?=\s*(.*?)\s*$", line)
-        if found:
-            try:
-                box = [float(value) for value in found.group(1).split()]
-            except ValueError:
-                raise CannotRun(f"{name} in {path} is not four numbers: {found.group(1)}")
-            if len(box) != 4:
-                raise CannotRun(f"{name} in {path} is not four numbers: {found.group(1)}")
-            return box
-    raise CannotRun(f"{name} is not set in {path}")
+def make_settings(path, names):
+    """Values of the named settings as make resolves them from the flow settings"""
+    rule = "check-outline-settings: ; @" + " && ".join(f'echo "{name}=$({name})"' for name in names)
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
+    try:
+        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", path, "--eval", rule,
+                                 "check-outline-settings"], capture_output=True, text=True, timeout=300,
+                                env=environment)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CannotRun(f"make could not read {path}: {error}")
+    if result.returncode != 0:
+        raise CannotRun(f"make could not read {path}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        settings[name] = value.strip()
+    return settings
+
+
+def config_box(settings, path, name):
+    value = settings.get(name, "")
+    if not value:
+        raise CannotRun(f"{name} is not set in {path}")
+    try:
+        box = [float(number) for number in value.split()]
+    except ValueError:
+        raise CannotRun(f"{name} in {path} is not four numbers: {value}")
+    if len(box) != 4:
+        raise CannotRun(f"{name} in {path} is not four numbers: {value}")
+    return box
 
 
 def polygon_points(polygon):
@@ -68,8 +87,10 @@ def main():
     for path in (options.odb, options.config):
         if not os.path.isfile(path):
             raise CannotRun(f"{path} does not exist")
-    die_setting = config_box(options.config, "DIE_AREA")
-    core_setting = config_box(options.config, "CORE_AREA")
+    settings = make_settings(options.config, ["DIE_AREA", "CORE_AREA", "FLOORPLAN_CELL_AREA"])
+    die_setting = config_box(settings, options.config, "DIE_AREA")
+    core_setting = config_box(settings, options.config, "CORE_AREA")
+    say(f"settings DIE_AREA {settings['DIE_AREA']}, CORE_AREA {settings['CORE_AREA']}")
     say(f"reading {options.odb}")
     database = odb.dbDatabase.create()
     odb.read_db(database, options.odb)
@@ -124,15 +145,23 @@ def main():
     check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
           f"{utilization:.1f}%, want {UTILIZATION[0]:g} to {UTILIZATION[1]:g}%")
 
-    # Size the outline that the target utilization and aspect would give
+    # Hold the die to the outline that the target utilization and aspect give, with the block's own core margins
     wanted_core = (cell_area + macro_area) / (UTILIZATION_TARGET / 100.0)
     core_width = math.sqrt(wanted_core / ASPECT_TARGET)
     core_height = core_width * ASPECT_TARGET
     margin_x = (core_box[0] - die_box[0]) + (die_box[2] - core_box[2])
     margin_y = (core_box[1] - die_box[1]) + (die_box[3] - core_box[3])
+    wanted_width = core_width + margin_x
+    wanted_height = core_height + margin_y
+    width_error = 100.0 * (width / wanted_width - 1)
+    height_error = 100.0 * (height / wanted_height - 1)
     say(f"at {UTILIZATION_TARGET:g}% and {ASPECT_TARGET}:1 the core would be {core_width:.1f} by {core_height:.1f} um "
-        f"and the die {core_width + margin_x:.1f} by {core_height + margin_y:.1f} um, "
-        f"against {width:g} by {height:g} um now")
+        f"and the die {wanted_width:.1f} by {wanted_height:.1f} um, against {width:g} by {height:g} um now")
+    if settings.get("FLOORPLAN_CELL_AREA"):
+        say(f"the outline was derived from {settings['FLOORPLAN_CELL_AREA']} um2 of standard cells, "
+            f"this block has {cell_area:.1f} um2")
+    check("outline size", abs(width_error) <= OUTLINE_TOLERANCE and abs(height_error) <= OUTLINE_TOLERANCE,
+          f"width {width_error:+.2f}%, height {height_error:+.2f}%, want each within {OUTLINE_TOLERANCE:g}%")
 
     if failures:
         say(f"FAIL {', '.join(failures)}")

@@ -18,7 +18,7 @@ METRICS_TCL := taskset -c $(METRICS_CPUS) timeout 3600 openroad -no_init -no_spl
 
 # Inputs
 SLVT_ODB ?= $(METRICS_RESULTS)/6_final.odb
-OUTLINE_ODB ?= $(METRICS_RESULTS)/3_place.odb
+OUTLINE_ODB ?= $(METRICS_RESULTS)/6_final.odb
 FINAL_ODB ?= $(METRICS_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(METRICS_RESULTS)/6_final.spef
 RC_SPEF ?= $(METRICS)/rc/6_final_rcx.spef
