@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and read only the statement of work and the plan. Each finding below was
 worked through with a concrete case, and the plan carries each fix. A second
 reading of the plan added findings S1 to S4. Finding E1 comes from chip
-integration of release 1.0 and is fixed by the functional ECO of release 1.1. The last column names the bench
+integration of release 1.0 and is fixed by the functional ECO of release 1.1. Findings P1 to P5 come from a
+review of the release 2.0 plan in the same way, and X1, G1 and C1 are the hazards that the release 2.0 register
+style brings. The last column names the bench
 run (``test=NAME``) or flow run that covers each finding, as listed in the
 Aucilla-TST verification document.
 
@@ -103,3 +105,43 @@ Aucilla-TST verification document.
      - medium
      - The outputs are driven from the slave's registers only, which clear on the first ``fab_clk`` edge of the reset and then give the idle response. A write whose data phase ends on that edge is not executed.
      - ``test=reset_fab`` (reset in an address phase, in a held write's data phase, in a read's data phase and in the first cycle of an ERROR, outputs checked on each edge), planted fault ``reset_outputs_from_pin``, hand-off read-back (no combinational arc from an input to an output), run 024
+   * - P1
+     - The die cap was taken from the sign-off's cell area alone, but the outline check also counts the taps, about 230 um2. At 8,800 um2 of cells the 50% rectangle is about 151.9 x 211.8 um, over a 31,800 um2 cap.
+     - high
+     - The die cap is 32,200 um2, on the outline check's basis, and the check holds the rectangle within 1% of the routed cells and taps with the macros.
+     - ``make outline`` on the routed block and the sign-off goal on ``die_area_um2``, in the release 2.0 run
+   * - P2
+     - A goal on the total power leaves 0.02 mW for the macro figure, which follows the macros' pin activity.
+     - high
+     - The goal is on ``power_mw - macro_power_mw``, at most 17.0 mW, and ``power_mw`` is recorded beside it.
+     - the goals of the release 2.0 run, and ``runs/power/power_by_unit.py``, whose total must match the same figure
+   * - P3
+     - The status capture registers read zero until refreshed, and the maps are read after reset, so removing either reset changes what the interface defines. The banks first named for new gates were gated at bank level already.
+     - high
+     - A register keeps its reset wherever the interface defines its value after reset. New gates go on the parts of banks that are written a part at a time, where the power table shows that they pay.
+     - four-state simulation, extended to the outputs and to every reset-keeping register, and seen to fail on busy maps without their reset (``make test-four-state``); the locked bench
+   * - P4
+     - A new clock gate has no row in the planned tree-latency table, so the floorplan stops. A table from the old tree then misjudges the placement margin on the new outline.
+     - medium
+     - A new gate takes the row of the gate whose registers it takes over (``TREE_LATENCY_TAKEOVER``, or the gate above it). The table is generated again from release 2.0's first routed tree, and a failing margin is set again by its own rule before the run that judges it.
+     - the stage-margin table of the release 2.0 run, with the run that set each margin
+   * - P5
+     - A recovery target that is missed and listed as pending cannot pass ``--release``.
+     - medium
+     - The release run is then made without ``--release`` and ends SIGNOFF OPEN with that row alone. The README says that release 2.0 is not signed off on it and that release 1.1 stays the signed-off release.
+     - the release 2.0 run's record
+   * - X1
+     - A register that loses its reset feeds an output, a decision or a reset-keeping register before it is written, so an unknown or random value reaches the pins after reset.
+     - high
+     - Each removed reset has its argument in the specification (section Register and reset style). Registers behind an unknown index are selected by their valid bit, not shifted by the index.
+     - four-state simulation (``make four-state``) and its planted case ``standby_maps_no_reset`` (``make test-four-state``); the sign-off's gate-level runs, which start every register at a random value
+   * - G1
+     - A part gate whose enable misses one of its part's writes, for example the in-order clear of an egress valid bit, leaves a stale bit, and the port sends an old word as valid.
+     - high
+     - Each part gate's enable is built from the same terms as the writes of its part.
+     - ``test=remove`` and five other runs, planted fault ``egress_part_gate_no_clear``
+   * - C1
+     - A gate on the request FIFO entries that opens for another entry's write changes an entry that the core side may be reading, across the clock crossing.
+     - high
+     - Each entry's gate opens only for its own write and in a link reset, so an entry changes only on its own ``fab_clk`` write and is read only behind the synchronized write pointer, as before.
+     - ``test=workload`` and ten other runs, planted fault ``entry_gate_any_write``; the sign-off's crossings check

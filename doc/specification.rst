@@ -127,6 +127,299 @@ The chip's reset controller must therefore guarantee three things:
   the response of the transfer in progress, which the slave still shows up to
   that edge, is not taken as the start of a new one.
 
+Register and reset style
+------------------------
+
+A register has a reset only where its function needs one: control state,
+valid bits, maps and counts that are read before they are written, and every
+register whose value after reset the interface document defines. Every other
+register is written before any output, decision or reset-keeping register
+reads it, and has no reset. A bank that is written a part at a time gives each
+part a clock gate of its own in place of a hold mux or a clock on every part.
+Release 2.0 brings the RTL to this style. Releases 1.0 and 1.1 reset almost
+every register.
+
+Census and power of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan comes from two measurements of release 1.1. The register census
+(``runs/register_census.rst``) counts its synthesized netlist: 10,463 of the
+10,647 flip-flops have a synchronous reset, which ASAP7 builds into the gate in
+front of the D pin, because no scan flip-flop of the kit has a reset pin. The
+two buffered trees of the core reset reach 6,786 inputs of those gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Reset
+     - Gates in front, um2
+     - Synthesis buffers
+   * - Ingress ports (8)
+     - 2,152
+     - 2,152
+     - 218.2
+     - 1,499
+   * - Egress ports (8)
+     - 1,640
+     - 1,640
+     - 173.7
+     - 621
+   * - Crossbar
+     - 544
+     - 544
+     - 62.8
+     - 1,637
+   * - Request FIFO
+     - 550
+     - 526
+     - 62.3
+     - 687
+   * - Path assignment
+     - 5,170
+     - 5,170
+     - 496.3
+     - 2,859
+   * - Connection memory, frame timing, AHB-Lite slave, status, reset synchronizer
+     - 591
+     - 431
+     - 58.9
+     - 503
+   * - Whole block
+     - 10,647
+     - 10,463
+     - 1,072.1
+     - 8,712 (874 of them shared by units)
+
+Standard-cell power at full load is 18.862 mW at TT on the workload (run
+025, ``runs/power/release_1_1.txt``): 7.196 mW in the clock tree, 6.631 mW in
+the registers and 5.034 mW in the logic. The register groups with their share
+of the clock tree lead it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flip-flops
+     - Registers and their clock tree, mW
+   * - Ingress valid arrays
+     - 1,024
+     - 3.135
+   * - Egress valid arrays
+     - 1,024
+     - 1.845
+   * - Ingress input registers
+     - 512
+     - 1.621
+   * - Ingress read data
+     - 512
+     - 1.151
+   * - Crossbar outputs
+     - 512
+     - 1.032
+   * - Egress output registers
+     - 512
+     - 0.943
+   * - Busy maps
+     - 2,048
+     - 1.019
+   * - Output-slot map
+     - 512
+     - 0.245
+
+A valid array takes one write every two cycles, but all its 128 flip-flops
+take every edge of the port gate. The clock tree's 1,022 dummy load cells
+take 0.734 mW more, and the 28 clock gates 0.106 mW.
+
+Plan
+~~~~
+
+The recovery targets are at most 8,800 um2 of standard cells against
+9,270.6 um2 and at most 17.0 mW of standard-cell power against 18.862 mW.
+
+* The data registers of the datapath and of the request, placement and remove
+  pipelines lose their reset (about 2,700 flip-flops), and with it the reset
+  term of the gate in front and a share of the reset buffer trees. The
+  synthesized area falls by about 300 um2.
+* Each valid array is split into eight parts of 16 slots, each with its own
+  gate below its port gate, so that a write clocks 16 flip-flops and not 128.
+  That removes about seven eighths of the largest power item.
+* Each request FIFO entry gets its own gate in place of the bank gate and the
+  hold mux, and each port's busy and output-slot maps get a gate of their own
+  below the map gate.
+* The active enable maps keep their value after reset without a reset term,
+  because they copy the busy maps on every edge of their gate, which is open
+  in reset.
+* The flow shares one tie cell among eight write-mask pins of a register file
+  instead of one a pin, which removes 896 cells.
+
+The port registers stay on their wall gates, and no new gate sits above a
+port register, so the port-register skew is built as before.
+
+Resets kept and removed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset lasts at least 16 ``core_clk`` cycles and a fabric reset at
+least 8 ``fab_clk`` cycles (interface document, section Resets). Every gate
+but the status snapshot's is open in reset, so a register without a reset
+that loads on every edge of its gate holds defined data from the first edges
+of a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 52
+
+   * - Unit
+     - Registers
+     - Reset
+     - Reason or argument
+   * - Ingress port
+     - ``valid_q``, ``any_valid_q``, ``read_enable_q``, ``lookup_valid_q``, ``read_valid_q``
+     - kept
+     - valid bits and the port gate's state
+   * - Ingress port
+     - ``g_part[k].valid_array_q``
+     - kept
+     - read after reset before it is written
+   * - Ingress port
+     - ``data_q``, ``parity_q``
+     - removed
+     - read only by the macro write and the parity check, both behind ``write & valid_q``, and loaded on the edge that sets ``valid_q``
+   * - Ingress port
+     - ``parity_error_q``
+     - removed
+     - its input is ``write & valid_q & mismatch``, so it is low from the second edge of a reset, and the parity counts are in reset until later
+   * - Ingress port
+     - ``read_slot_q``, ``read_data_q``
+     - removed
+     - the slot is read as the macro address behind ``read_enable_q`` and as the valid-array index, whose bit is ANDed with ``read_enable_q``. The data goes on only with ``read_valid_q``, which is set only for a slot that a valid word was written to.
+   * - Crossbar
+     - ``select_q``, ``out_data_q``, ``out_valid_q``
+     - removed
+     - read only by an egress port in a cycle with its output enable high. The enable is set only for a slot whose select lane an add has written, and the valid bit then comes from the input port's ``read_valid_q``. At any other slot the select is unknown with or without a reset, because the lane was never written.
+   * - Egress port
+     - ``enable_q``, ``read_valid_q``, ``g_part[k].valid_array_q``
+     - kept
+     - the output enable pipeline, the valid bit of the macro read, and the valid array, which decides ``egr_valid``
+   * - Egress port
+     - ``egr_data_q``, ``egr_valid_q``, ``egr_parity_q``
+     - kept
+     - the interface defines the egress outputs as low in reset
+   * - Egress port
+     - ``write_slot_q``
+     - removed
+     - read only behind ``enable_q[3]``, which is low for four edges after release, and loaded on every edge of the port gate
+   * - Request FIFO
+     - ``entry_q``
+     - removed
+     - the core side reads an entry only while the synchronized write pointer differs from the read pointer, and the write pointer passes an entry only on the edge that writes it. A link reset clears both pointers first.
+   * - Path assignment
+     - valid and state bits of the decode, find, place, remove and swap stages, ``standby_read_q``, ``standby_write_q``
+     - kept
+     - control state
+   * - Path assignment
+     - busy maps, output-slot map, dirty map, ``input_enable_q``, ``output_enable_q``, ``map_slot_q``
+     - kept
+     - maps read by the first request after reset, and the enables of the datapath
+   * - Path assignment
+     - counts, ``reject_request_q``, ``reject_reason_q``
+     - kept
+     - status registers that read zero after a core reset
+   * - Path assignment
+     - ``enable_input_q``, ``enable_output_q``
+     - no reset term
+     - the active enable maps load the busy maps on every edge of their gate, which opens in reset and at a swap. The busy maps clear on the first edge of a reset, so the enable maps are zero from the second.
+   * - Path assignment
+     - ``decode_q``, ``find_request_q``, ``find_range_q``, ``find_used_q``, ``candidate_q``
+     - removed
+     - each is written on the edge that sets its stage's valid bit (``decode_valid_q``, ``find_valid_q``) or ``remove_busy_q``, and read only while that bit is high
+   * - Path assignment
+     - ``place_input_port_q``, ``place_input_slot_q``, ``place_output_port_q``, ``place_output_slot_q``, ``standby_addr_q``
+     - removed
+     - written on the edge on which ``place_valid_q`` or ``standby_read_q`` can rise, and read by the maps and macros only behind ``place_valid_q``, ``standby_read_q`` or ``standby_write_q``. The slot that the next add compares is a select on ``place_valid_q``, because a shift by an unknown address would be unknown in every bit.
+   * - Path assignment
+     - ``remove_port_q``, ``remove_slot_q``, ``compare_slot_q``, ``match_slot_q``, ``match_input_q``
+     - removed
+     - written when a remove starts or a search word is compared, and read only behind ``compare_valid_q``, ``remove_busy_q`` or ``remove_match_q``
+   * - Connection memory
+     - page bits, ``replay_q``, ``replay_count_q``
+     - kept
+     - steer and qualify the standby and replay writes
+   * - Connection memory
+     - ``slot_delay_q``
+     - removed
+     - shifted on every edge of the read gate, which is open in reset, so it holds copies of ``slot_t`` from the fourth edge of a reset
+   * - Connection memory
+     - ``replay_map_q``
+     - removed
+     - loaded at ``swap_take``, which starts the replay count, and read only while the count runs
+   * - Frame timing, AHB-Lite slave, status handshake
+     - every register but the status snapshot
+     - kept
+     - counters and page bits, the bus outputs' idle response, the handshake toggles and the capture registers that read zero until refreshed. The snapshot has no reset, as before.
+
+New clock gates
+~~~~~~~~~~~~~~~
+
+Each enable is built from the same terms as the writes that it clocks, and the
+write inside a part keeps its own condition. Every new gate is open in reset
+and in scan mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 30 16
+
+   * - Gate
+     - Registers
+     - Opens
+     - Below
+   * - ``g_port[p].u_ingress.g_part[k].u_gate_part``, 8 a port
+     - ingress valid bits of slots 16k to 16k + 15 of the page and slot index
+     - a write into the part
+     - the ingress port gate
+   * - ``g_port[p].u_egress.g_part[k].u_gate_part``, 8 a port
+     - egress valid bits of slots 16k to 16k + 15
+     - a clear by the in-order read or a write in the part
+     - the egress port gate
+   * - ``u_req_fifo.g_entry[i].u_entry_gate``, 8
+     - request FIFO entry i
+     - the write of entry i, and a link reset
+     - ``fab_clk``, in place of the bank gate
+   * - ``u_path_assign.g_port_map[p].u_input_gate``, 8
+     - input port p's busy map
+     - a set or clear of that map, a clear, reset
+     - the map gate
+   * - ``u_path_assign.g_port_map[p].u_output_gate``, 8
+     - output port p's busy map and output-slot map
+     - a set or clear of those maps, a clear, reset
+     - the map gate
+
+A part of 16 slots gives the fewest clock edges. Over a frame in which every
+ingress slot is written, parts of 32, 16 and 8 slots give 2,560, 2,048 and
+2,560 flip-flop and gate edges a port, against 16,384 for the whole array.
+The FIFO entries load the write data with no hold mux. In a link reset every
+entry gate is open and the entries load whatever the write data holds, which
+is never read, because both pointers are held at zero. The entries still
+change only on the ``fab_clk`` edge of their own write, and the core side
+still reads them only behind the synchronized write pointer, so the crossing
+keeps its scheme (see Clock crossings).
+
+Checking the resets
+~~~~~~~~~~~~~~~~~~~
+
+The four-state simulation (``make four-state``) starts every register at X,
+drives both resets at their minimum lengths, and then runs traffic on every
+port, provisioning with multicast, a swap taken with ``ing_swap``, status
+reads, and a reset of each domain alone in mid-traffic and of both together.
+It fails if any output is unknown in a cycle where the interface defines it,
+or if any register that keeps a reset is unknown after the first edge that
+samples its reset. Yosys finds those registers in the RTL at each run, so the
+list follows the RTL. The register-file and connection-memory models start
+with random words, because real memories do, so an unknown that starts in a
+macro is not caught by this run. The gate-level runs of the sign-off start
+every register at a random value and must pass as well.
+
 Pipeline
 --------
 
@@ -525,16 +818,22 @@ idle slice stops almost all of its clock power.
      - Gate opens
    * - Ingress port registers (all ports, one gate for the wall)
      - while any ``ing_valid`` pin is high or any port's ingress group is open
-   * - Ingress port p (macro write clock, valid array)
+   * - Ingress port p (macro write clock, valid-array part gates)
      - from a valid word in the input register until no slot of either page holds a valid word
+   * - Ingress valid-array part k of port p (16 slots), below the port gate
+     - on a write into the part
    * - Read side, crossbar, egress ports and egress port registers
      - while a swap is armed or replaying, or the active configuration holds a branch, and for four frames after, so that the last words are written, read and sent and a frame of invalid words follows
-   * - Busy, output-slot and dirty maps
+   * - Egress valid-array part k of port p (16 slots), below the egress port gate
+     - on a write or an in-order clear in the part
+   * - Dirty map, and the port map gates below
      - while a request is executed
+   * - Busy map of input port p, busy and output-slot maps of output port p, below the map gate
+     - on a set or clear of those maps, and on a clear
    * - Active enable maps
      - at the swap
-   * - Request-FIFO entries (``fab_clk``)
-     - on a write and in a link reset
+   * - Request-FIFO entry i (``fab_clk``)
+     - on the write of entry i and in a link reset
    * - Status snapshot (``core_clk``)
      - when a new snapshot loads, once a handshake round; closed in reset, because the snapshot must hold while the fabric side may capture it
    * - Status capture registers (``fab_clk``)

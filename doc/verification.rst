@@ -40,9 +40,18 @@ Running the checks
      - Builds the bench with the design at ``SLOTS`` = 48 (bench define
        ``TB_SLOTS48``) and runs it against the model's 48-slot vectors.
    * - ``make four-state``
-     - Simulates both resets at their minimum length in Icarus with four-state
-       logic and fails on any unknown control or data output after the reset
-       has acted.
+     - Simulates in Icarus with four-state logic from power-up: both resets at
+       their minimum length, traffic on every port, provisioning with
+       multicast, a swap, status reads, and each reset alone and both together
+       in mid-traffic. Fails on any unknown output where the interface defines
+       it, and on any unknown bit in a register that keeps a reset, from the
+       first edge that samples that reset. Yosys lists those registers from the
+       RTL at each run.
+   * - ``make test-four-state``
+     - Runs the four-state simulation on a missing file list, on RTL whose
+       input busy maps have lost their reset
+       (``tests/cases/four_state/standby_maps_no_reset.patch``) and on an
+       empty register list, and expects each to fail.
 
 When you change a run in the model, write the new vectors with
 ``python3 model/tst_model.py --slots 64 --out tests/cases`` and
@@ -99,7 +108,7 @@ its figures and fails when its target is missed or when it cannot run, and
        sign-off power check's Liberty and SPEF; full load is that check's
        standard-cell power
    * - ``make four-state``
-     - no unknown control output after reset
+     - no unknown output, and no unknown reset-keeping register, after reset
      - the Icarus run above
 
 The SDC sets no slew limit on clock paths, so the clock-pin slew is judged by
@@ -221,8 +230,9 @@ Test plan
      - The runs above at ``SLOTS`` = 48 against the model's 48-slot vectors.
      - R9
    * - ``make four-state``
-     - No unknown output after both resets at their minimum length.
-     - R11
+     - No unknown output, and no unknown register that keeps a reset, from
+       power-up through traffic, provisioning and each reset in mid-traffic.
+     - R11, X1, P3
 
 Every run also checks these rules in every cycle once the resets have acted:
 
@@ -452,9 +462,24 @@ cores.
      - ``reset_fab``
      - caught (edge 0 shows the idle response in a held write, a read and an
        ERROR)
+   * - ``egress_part_gate_no_clear``
+     - G1
+     - The egress valid-array part gates miss the in-order clear, so a slot
+       keeps its valid bit after it is read.
+     - ``remove``
+     - caught on the bench (also ``multicast``, ``swap``, ``ahb``,
+       ``reset_core``, ``frame`` and ``idle``)
+   * - ``entry_gate_any_write``
+     - C1
+     - Every request FIFO entry gate opens on any write, so a write also loads
+       the entries that the core side may be reading.
+     - ``workload``
+     - caught on the bench (every run but ``reset_cross``)
 
-Every fault is caught, so there is no miss to list. The last run of the check
-gave ``PASS faults 6 of 6 items passed`` for release 1.0.
+Every fault is caught on the bench, so there is no miss to list. The last run
+of the sign-off's faults check gave ``PASS faults 7 of 7 items passed`` for
+release 1.1 (run 024). The two release 2.0 faults were run on the bench by
+hand, as listed, and the sign-off's faults check has not yet run them.
 
 A zero-delay simulation cannot show the partial pointer clear that S1
 describes, because every bit of a register sees a reset at the same edge. It
@@ -474,6 +499,10 @@ it, at the second swap from an empty configuration, as the separate
 What is not covered
 -------------------
 
+* The four-state run starts the register-file and connection-memory models
+  with random words, as real memories start, so an unknown that starts in a
+  macro is not followed by it. A register that keeps a reset and loads from a
+  macro word that no write has reached would show no unknown there.
 * The reject count saturating at 65,535 and the ``executed`` and ``swaps``
   counts wrapping need far more requests than a run can afford.
 * Reason 3 can only occur at ``SLOTS`` below 64, because the slot fields are

@@ -62,6 +62,18 @@ fails = "bench:run/test=swap"
 [[fault]]
 patch = "tests/faults/reset_outputs_from_pin.patch"
 fails = "bench:run/test=reset_fab"
+
+# G1: a valid-array part gate that misses the in-order clear of its part
+[[fault]]
+patch = "tests/faults/egress_part_gate_no_clear.patch"
+fails = "bench:run/test=remove"
+
+# C1: a request FIFO entry gate that opens on another entry's write
+[[fault]]
+patch = "tests/faults/entry_gate_any_write.patch"
+fails = "bench:run/test=workload"
+
+# Hand-off views, written by make handoff
 [[rebuilt]]
 committed = "handoff/aucilla_tst.lef"
 built = "build/handoff/aucilla_tst.lef"
