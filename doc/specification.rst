@@ -919,16 +919,17 @@ hold repair. Sign-off holds it, as the mode SDCs say.
 Floorplan
 ---------
 
-The die is 154 um wide and 216 um tall (1.4 to 1), with a core of 151.8 by
-213.8 um. It follows from about 8,140 um2 of synthesized standard cells, about
-780 um2 more for the scan flops and repair buffers, and 6,661 um2 of macros, at
-50% utilization. The plan's first estimate was 140 by 196 um. The outline is
-fixed at the first full pass from the measured cell area, and the figures are
-kept in the run records. After routing in run 009, the first complete
-sign-off, the standard cells take 9,741 um2 and the macros 6,661 um2, 51.2% of
-the core. At 50% and 1.4 to 1 that area gives a core of 153.1 by 214.3 um and,
-with the 1.08 um ring on each side, a die of about 155.2 by 216.5 um, 1% more
-area than the present outline, which stays (run 007 gave 153.4 by 214.7 um).
+The outline follows from the routed standard-cell area with taps and the
+6,661 um2 of macros, at 50% utilization and 1.4 tall to 1 wide, with a ring of
+1.08 um round the core. The flow takes the cell area as one figure and derives
+the die, the core, every macro place and every pin place from it, so the
+floorplan moves with the figure. Release 2.0 takes 9,030 um2, its cap of
+8,800 um2 of cells with about 230 um2 of taps, which gives a core of 149.742
+by 209.52 um in a die of 151.902 by 211.68 um (32,155 um2, 1.39 to 1). The
+outline check holds the routed block within 1% of the rectangle that its own
+cells give, so the figure is measured again on the first routed block of the
+new RTL. Releases 1.0 and 1.1 had a die of 154 by 216 um, from 9,741 um2 of
+routed cells in run 009, the first complete sign-off.
 
 Each wall holds eight register files in two columns of four (4 x 33.6 =
 134.4 um tall). Their pin edges face a shared logic channel that holds the
