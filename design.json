@@ -15,7 +15,8 @@
     "rtl/tst_reset_sync.sv",
     "rtl/tst_status_sync.sv",
     "rtl/tst_sync.sv",
-    "rtl/aucilla_tst.sv"
+    "rtl/aucilla_tst.sv",
+    "tests/assertions/tst_map_writes.sv"
   ],
   "inc": [],
   "clocks": [

@@ -3,7 +3,7 @@
 TB_BUILD := build/tb
 TB_CPUS ?= 0,1
 TB_RUNS := workload multicast swap remove status ahb reset_core reset_fab reset_both reset_cross frame idle
-TB_SOURCES := tb/aucilla_tst_tb.sv
+TB_SOURCES := tb/aucilla_tst_tb.sv tests/assertions/tst_map_writes.sv
 TB_READY := rtl/READY
 TB_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_PYTHON := $(shell python3 -c 'import pytest' 2>/dev/null && echo python3 || echo /usr/bin/python3)
