@@ -321,10 +321,8 @@ Mutants
 -------
 
 The sign-off's mutant check runs the twelve bench runs against mutated copies
-of the RTL. The check (default seed, bench of commit ``582e60c``, RTL of
-commit ``056b837``) gave these counts. Run 022, the release run of version
-1.0, and run 024, that of version 1.1 on the patched sources, gave the same
-counts and the same survivors.
+of the RTL. The register-style change moved the draw. The check on commit
+``023ef09`` (default seed, locked bench of release 1.1) gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -332,29 +330,19 @@ counts and the same survivors.
    * - Draw
      - Caught
      - Needed
-     - Proved equivalent and replaced
-     - Set aside by the check
+     - Release 1.1 (run 024)
    * - All modules
-     - 27 of 30
+     - 26 of 30
      - 26
-     - 1
-     - 1
+     - 27 of 30
    * - Control logic
-     - 16 of 20
+     - 17 of 20
      - 14
-     - 1
-     - 0
+     - 16 of 20
 
-The mutant that inverts the clock of the status capture gate survived the
-runs before the AHB outputs were checked to move only with ``fab_clk`` or
-``fab_rst_n``. It is caught now. The check set one survivor aside rather than
-proving it (``rtl/tst_status_sync.sv:87``, bit 133 of ``status_out_q``
-inverted on the input that holds it while the capture gate is closed), under
-its own rules for changes that no output uses.
-
-The survivors below change no output that the interface defines, as the
-documents and the RTL show, so no test can catch them. Each is named as in
-``mutants.csv``.
+The check set seven mutants aside, each of which changes only a RAM's idle
+pins, unused reads or the order of words, or scan mode. Each survivor is named
+as in ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -362,24 +350,34 @@ documents and the RTL show, so no test can catch them. Each is named as in
 
    * - Place
      - Change
-     - Why no output changes
-   * - ``rtl/tst_conn_mem.sv:158``
+     - Why no output changes, or what would catch it
+   * - ``rtl/tst_conn_mem.sv:160``
      - ``u_conn_mem.wdata_b[175]`` inverted, bit 7 of lane 5 of the
        egress-address word
      - An egress-address lane carries a six-bit output slot. The datapath and
        the remove search read only those bits, and the replay copies the word
        whole.
-   * - ``rtl/tst_path_assign.sv:380``
+   * - ``rtl/tst_path_assign.sv:371``
      - bit 4 of the constant in the crossbar-select lane of a placed branch
      - A select lane carries a three-bit input port. Bits 3 to 7 are never
        read.
-   * - ``rtl/tst_ingress_port.sv:104`` and ``:103``
+   * - ``rtl/tst_path_assign.sv:469``
+     - one input port's busy map set by every add, of any input port
+     - That port's branches are placed in later internal slots than first fit
+       gives, which no output shows, and its map fills only if its own adds
+       come after those of the other ports, which no bench run does. This is a
+       miss. ``tests/assertions/tst_map_writes.sv``, bound to the
+       path-assignment unit in every RTL bench run, fails all twelve runs on
+       this change (tried by hand). The sign-off's mutant runs simulate a
+       flattened copy of the design in which the bound module has nothing to
+       bind to, so the check still counts it as a survivor.
+   * - ``rtl/tst_ingress_port.sv:126`` and ``:125``
      - ingress read enable of port 6 taken in reset, and that of port 1 stuck
        at 1
      - An output port is enabled in an internal slot only together with the
        input port of its branch. The crossbar never passes on a word from a
        read that the enable maps did not ask for.
-   * - ``rtl/tst_path_assign.sv:350``
+   * - ``rtl/tst_path_assign.sv:339``
      - ``standby_write_q`` set in reset
      - The write in reset lands in internal slot 0 of a page whose
        configuration the reset empties. A later add there rewrites its own
@@ -388,14 +386,10 @@ documents and the RTL show, so no test can catch them. Each is named as in
      - the read-side drain loaded with six frames instead of four
      - The read side stays open two frames longer with nothing active, so it
        sends invalid words, as the closed egress ports do.
-   * - ``rtl/tst_path_assign.sv:452``
-     - the dirty map also marks the last searched slot when a remove matches
-     - The replay then copies one more slot from the active configuration to
-       the standby one. A slot that no request changed since the last replay
-       holds the same words in both pages, so the copy changes nothing.
 
-Both draws meet their bars. These survivors would need a proof of no effect
-rather than a better test, and the check stops each proof after about a minute.
+Both draws meet their bars, the full draw with no mutant to spare. The
+survivors other than the busy-map one would need a proof of no effect rather
+than a better test, and the check stops each proof after about a minute.
 
 Planted faults
 --------------
