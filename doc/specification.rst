@@ -243,11 +243,10 @@ The recovery targets are at most 8,800 um2 of standard cells against
   term of the gate in front and a share of the reset buffer trees. The
   synthesized area falls by about 300 um2.
 * Each valid array is split into eight parts of 16 slots, each with its own
-  gate below its port gate, so that a write clocks 16 flip-flops and not 128.
+  gate, so that a write clocks 16 flip-flops and not 128.
   That removes about seven eighths of the largest power item.
 * Each request FIFO entry gets its own gate in place of the bank gate and the
-  hold mux, and each port's busy and output-slot maps get a gate of their own
-  below the map gate.
+  hold mux, and each port's busy and output-slot maps get a gate of their own.
 * The active enable maps keep their value after reset without a reset term,
   because they copy the busy maps on every edge of their gate, which is open
   in reset.
@@ -364,7 +363,12 @@ New clock gates
 
 Each enable is built from the same terms as the writes that it clocks, and the
 write inside a part keeps its own condition. Every new gate is open in reset
-and in scan mode.
+and in scan mode. No gate sits below another. A part gate takes its port
+gate's enable into its own and is driven from the free clock beside it,
+because in run 026, with the part gates below the port gates, the tree builder
+balanced two levels of gates by delay buffers under each port gate, the
+register files' clocks came late against their write data, and hold repair
+added 3,779 cells against 1,548 in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +377,14 @@ and in scan mode.
    * - Gate
      - Registers
      - Opens
-     - Below
+     - Beside
    * - ``g_port[p].u_ingress.g_part[k].u_gate_part``, 8 a port
      - ingress valid bits of slots 16k to 16k + 15 of the page and slot index
-     - a write into the part
+     - a write into the part while the port is open
      - the ingress port gate
    * - ``g_port[p].u_egress.g_part[k].u_gate_part``, 8 a port
      - egress valid bits of slots 16k to 16k + 15
-     - a clear by the in-order read or a write in the part
+     - a clear by the in-order read or a write in the part, while the port is open
      - the egress port gate
    * - ``u_req_fifo.g_entry[i].u_entry_gate``, 8
      - request FIFO entry i
@@ -820,15 +824,15 @@ idle slice stops almost all of its clock power.
      - while any ``ing_valid`` pin is high or any port's ingress group is open
    * - Ingress port p (macro write clock, valid-array part gates)
      - from a valid word in the input register until no slot of either page holds a valid word
-   * - Ingress valid-array part k of port p (16 slots), below the port gate
-     - on a write into the part
+   * - Ingress valid-array part k of port p (16 slots)
+     - on a write into the part while the port's gate is open
    * - Read side, crossbar, egress ports and egress port registers
      - while a swap is armed or replaying, or the active configuration holds a branch, and for four frames after, so that the last words are written, read and sent and a frame of invalid words follows
-   * - Egress valid-array part k of port p (16 slots), below the egress port gate
-     - on a write or an in-order clear in the part
-   * - Dirty map, and the port map gates below
+   * - Egress valid-array part k of port p (16 slots)
+     - on a write or an in-order clear in the part while the port's gate is open
+   * - Dirty map
      - while a request is executed
-   * - Busy map of input port p, busy and output-slot maps of output port p, below the map gate
+   * - Busy map of input port p, busy and output-slot maps of output port p
      - on a set or clear of those maps, and on a clear
    * - Active enable maps
      - at the swap

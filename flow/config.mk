@@ -62,9 +62,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 # each register file's write clock also the hold cells that repair after the tree put ahead of its write inputs.
 # The hook before the tree takes it off again. Table from make -f flow/flow.mk report-tree-latency.
 export PRE_TREE_LATENCY = $(FLOW_DIR)/clock/tree_latency.tsv
-# A gate that the last routed tree did not have takes the row of the gate whose registers it takes over. The
-# request FIFO's entry gates replace its bank gate; gates below another gate are found from the tree.
-export TREE_LATENCY_TAKEOVER = u_req_fifo.g_entry*.u_entry_gate.u_icg u_req_fifo.u_entry_gate.u_icg
+# A gate that the last routed tree did not have takes the row of the gate whose registers it takes over: the
+# request FIFO's entry gates that of the bank gate, each port's map gates that of the map gate, and each valid-array
+# part gate that of its port gate. A gate below another gate takes the row of that gate's registers.
+TREE_LATENCY_PARTS = $(foreach port,0 1 2 3 4 5 6 7,$(foreach side,ingress egress,\
+	g_port?$(port)?.u_$(side).g_part*.u_gate_part.u_icg g_port[$(port)].u_$(side).u_gate.u_icg))
+export TREE_LATENCY_TAKEOVER = u_req_fifo.g_entry*.u_entry_gate.u_icg u_req_fifo.u_entry_gate.u_icg \
+	u_path_assign.g_port_map*.u_icg u_path_assign.u_map_gate.u_icg $(TREE_LATENCY_PARTS)
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn/pdn.tcl
@@ -87,7 +91,9 @@ export SCAN_ORDER_STEP_PS ?= 10
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+# The builder's dummy loads (1,022 cells in run 025, 0.73 mW at TT on the workload and 129 um2) are left out. On
+# run 026's placement that took 117 um2 off the tree stage (trial without them, same placement).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export MACRO_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
@@ -101,14 +107,23 @@ export CLOCK_LEAF_SIZES ?= BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
 # Align a clock group whose mean arrival at SS is farther than this from its clock's mean, by one delay buffer
 # ahead of its gate a pass. Half a delay buffer's 26 ps, so that each step brings the group nearer.
 export CLOCK_GROUP_WINDOW ?= 13
+# Passes of that alignment. With part gates below the port gates (run 026) it moved 73 groups in the third pass
+# and more in a sixth, so the gates now sit side by side and three passes stand.
+export CLOCK_GROUP_PASSES ?= 3
+# Groups aligned to their clock's mean plus an offset in ps. The active enable maps load the busy maps with no
+# logic between, so they are clocked ahead of them, or hold repair puts a delay cell on each of their 2,048 inputs
+# (915 in run 026, whose enable group arrived 40 ps after the earliest busy map).
+export CLOCK_GROUP_OFFSETS ?= u_path_assign.u_enable_gate.u_icg -30
 # Delay a leaf whose port registers arrive earlier than this before their clock's mean at SS. It leaves 15 ps of
 # the 45 ps port-skew limit for routing, which moved run 020's worst port register by 3.5 ps.
 export CLOCK_PORT_WINDOW ?= 30
 export CLOCK_DELAY_BUFFER ?= BUFx8_ASAP7_75t_L
-# Drive each macro's clock buffer from the net two buffers above its register's leaf, so that the macro is
-# clocked ahead of the registers that write it. Its 50 ps write hold then took 490 hold cells against 1,186 with
-# one level, and the tree-stage repair still met setup (run 015).
-export MACRO_CLOCK_LEVELS ?= 2
+# Drive each macro's clock buffer from the net this many buffers above its register's leaf, so that the macro is
+# clocked ahead of the registers that write it. The walk never passes a clock gate. Its 50 ps write hold took 490
+# hold cells with two levels against 1,186 with one, and the tree-stage repair still met setup (run 015). In run
+# 026 the builder put up to three delay buffers below each port gate to balance the part gates under it, two
+# levels left the macros there, and the write hold took 1,122 cells, so the walk now goes up to the port gate.
+export MACRO_CLOCK_LEVELS ?= 6
 # The kit's don't-use list bars the delay cells with every *xp* cell. Hold repair after the tree takes them, and
 # run 015 needed 4,547 hold cells (464 um2) in place of 8,342 buffers (608 um2).
 export HOLD_DELAY_CELLS ?= */HB*xp67_ASAP7_75t_R

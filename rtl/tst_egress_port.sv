@@ -68,7 +68,8 @@ module tst_egress_port (
   // Set valid bits as written and clear them as read. A write wins over a
   // clear of the same entry, which only a frame phase change can cause.
   // Each part of 16 slots has its own gate, open only for a write or a
-  // clear in the part.
+  // clear in the part. It takes the port gate's enable into its own and
+  // sits beside the port gate on the free clock.
   for (genvar k = 0; k < PARTS; k++) begin : g_part
     logic [PART_SIZE-1:0] valid_array_q;
     logic                 part_clear;
@@ -79,8 +80,8 @@ module tst_egress_port (
     assign part_write = write_enable && {write_page, write_slot_q[5:4]} == 3'(k);
 
     tst_clock_gate u_gate_part (
-      .clk         (port_gated_clk),
-      .enable      (part_clear | part_write | rst),
+      .clk         (clk),
+      .enable      ((open & (part_clear | part_write)) | rst),
       .test_enable (scan_mode),
       .gated_clk   (part_clk)
     );

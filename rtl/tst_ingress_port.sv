@@ -83,7 +83,10 @@ module tst_ingress_port (
 
   // Write the valid bit of every slot. Each part of 16 slots has its own
   // gate, open only for a write into the part, so that a write clocks 16
-  // flip-flops and not 128.
+  // flip-flops and not 128. The part gates take the port gate's enable into
+  // their own and sit beside it on the free clock, because a gate below a
+  // gate left the tree builder balancing two levels of gates, and hold repair
+  // paid for it.
   for (genvar k = 0; k < PARTS; k++) begin : g_part
     logic [PART_SIZE-1:0] valid_array_q;
     logic                 part_write;
@@ -92,8 +95,8 @@ module tst_ingress_port (
     assign part_write = write && {write_page, write_slot[5:4]} == 3'(k);
 
     tst_clock_gate u_gate_part (
-      .clk         (port_gated_clk),
-      .enable      (part_write | rst),
+      .clk         (clk),
+      .enable      ((open & part_write) | rst),
       .test_enable (scan_mode),
       .gated_clk   (part_clk)
     );

@@ -415,7 +415,6 @@ module tst_path_assign #(
   logic         enable_clock_enable;
   logic         enable_clk;
 
-  // The map gate also opens for every write of the port gates below it
   assign swap_load = frame_next && swap_pending_q;
   assign map_clock_enable = rst || place_valid_q || remove_match_q || clear_now || swap_take_q;
   assign enable_clock_enable = rst || swap_load;
@@ -450,8 +449,9 @@ module tst_path_assign #(
   end
 
   // An add sets one bit in one input and one output map, and a remove clears
-  // them, so each port's maps get a gate of their own below the map gate.
-  // Each gate opens on exactly the terms that write its maps.
+  // them, so each port's maps get a gate of their own. Each gate opens on
+  // exactly the terms that write its maps, all of which also open the map
+  // gate, so the port gates sit beside it on the free clock.
   logic [7:0]   input_set;
   logic [7:0]   input_clear;
   logic [7:0]   output_set;
@@ -474,14 +474,14 @@ module tst_path_assign #(
     assign output_map_enable[p] = rst || clear_now || output_set[p] || output_clear[p];
 
     tst_clock_gate u_input_gate (
-      .clk         (map_clk),
+      .clk         (clk),
       .enable      (input_map_enable[p]),
       .test_enable (scan_mode),
       .gated_clk   (input_map_clk[p])
     );
 
     tst_clock_gate u_output_gate (
-      .clk         (map_clk),
+      .clk         (clk),
       .enable      (output_map_enable[p]),
       .test_enable (scan_mode),
       .gated_clk   (output_map_clk[p])

@@ -104,7 +104,7 @@ estimate_parasitics -placement
 # and the port 6 ingress group held two port registers 48 ps late against sign-off's 45 ps port-skew limit.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set delay_buffers 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= $::env(CLOCK_GROUP_PASSES) } { incr pass } {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set removed 0
   set added 0
@@ -131,7 +131,15 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 
     dict for {gate members} $groups {
       set group_mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
-      set deviation [expr {$group_mean - $mean}]
+      set offset 0.0
+      if { $gate ne "" } {
+        foreach {pattern early} $::env(CLOCK_GROUP_OFFSETS) {
+          if { [string match $pattern [string map {\\ {}} [$gate getName]]] } {
+            set offset $early
+          }
+        }
+      }
+      set deviation [expr {$group_mean - $mean - $offset}]
       if { abs($deviation) <= $::env(CLOCK_GROUP_WINDOW) } {
         continue
       }
