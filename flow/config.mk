@@ -112,8 +112,9 @@ export CLOCK_GROUP_WINDOW ?= 13
 export CLOCK_GROUP_PASSES ?= 3
 # Groups aligned to their clock's mean plus an offset in ps. The active enable maps load the busy maps with no
 # logic between, so they are clocked ahead of them, or hold repair puts a delay cell on each of their 2,048 inputs
-# (915 in run 026, whose enable group arrived 40 ps after the earliest busy map).
-export CLOCK_GROUP_OFFSETS ?= u_path_assign.u_enable_gate.u_icg -30
+# (915 in run 026, whose enable group arrived 40 ps after the earliest busy map; 341 on run 026's placement with
+# the group 55 ps early, against 1,375 at 30 ps).
+export CLOCK_GROUP_OFFSETS ?= u_path_assign.u_enable_gate.u_icg -55
 # Delay a leaf whose port registers arrive earlier than this before their clock's mean at SS. It leaves 15 ps of
 # the 45 ps port-skew limit for routing, which moved run 020's worst port register by 3.5 ps.
 export CLOCK_PORT_WINDOW ?= 30
