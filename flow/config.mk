@@ -114,7 +114,12 @@ export CLOCK_GROUP_PASSES ?= 3
 # logic between, so they are clocked ahead of them, or hold repair puts a delay cell on each of their 2,048 inputs
 # (915 in run 026, whose enable group arrived 40 ps after the earliest busy map; 341 on run 026's placement with
 # the group 55 ps early, against 1,375 at 30 ps).
-export CLOCK_GROUP_OFFSETS ?= u_path_assign.u_enable_gate.u_icg -55
+# Each port gate clocks its register file through a gate and a 50 fF buffer, about 60 ps after its own registers,
+# and the register file's write inputs need 50 ps of hold, so the port gates' groups are aligned early too. On run
+# 027's placement that cut the egress register-file hold chains from 364 to 107 and the ingress ones from 772 to
+# 650, where two ports' groups stayed late.
+export CLOCK_GROUP_OFFSETS ?= u_path_assign.u_enable_gate.u_icg -55 g_port*.u_ingress.u_gate.u_icg -70 \
+	g_port*.u_egress.u_gate.u_icg -40
 # Delay a leaf whose port registers arrive earlier than this before their clock's mean at SS. It leaves 15 ps of
 # the 45 ps port-skew limit for routing, which moved run 020's worst port register by 3.5 ps.
 export CLOCK_PORT_WINDOW ?= 30

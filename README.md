@@ -114,11 +114,23 @@ functional ECO's patches are folded into `rtl/`, and its scripts are retired,
 since they built release 1.1 from release 1.0's block and have nothing to
 patch at `main`.
 
-Open at `main`: release 2.0. Its three recovery targets, standard-cell area
-at most 8,800 um2, standard-cell power at most 17.0 mW at TT on the workload,
-and a die of at most 32,200 um2, stand in `signoff/pending` with release 1.1's
-figures, as does the `rebuilt` comparison, because `handoff/` holds release
-1.1's views. No release 2.0 block has been built yet.
+Release 2.0 at `main` so far: the register census and the standard-cell power
+of release 1.1 by unit (`runs/register_census.rst`, `runs/power/`), the plan
+and the argument for every reset kept or removed (specification, section
+Register and reset style), the RTL with 5,823 reset flip-flops against 10,463
+and its part gates, the four-state run extended to every reset-keeping
+register and seen to fail, review rows P1 to P5, X1, G1 and C1 with their
+planted faults, and the outline derived from one cell-area figure with the
+macro and pin places found by query. Runs 026 and 027 are its first passes
+(`runs/026_release_2_0_first_pass.rst`, `runs/027_flat_gates.rst`).
+
+Open at `main`: release 2.0 is not signed off, and release 1.1 stays the
+signed-off release. Its three recovery targets, standard-cell area at most
+8,800 um2, standard-cell power at most 17.0 mW at TT on the workload, and a die
+of at most 32,200 um2, stand in `signoff/pending`, as does the `rebuilt`
+comparison, because `handoff/` holds release 1.1's views. No release 2.0 block
+has been signed off, and the hand-off views, the RC and stage-margin tables and
+the release run are still to be made.
 
 These limits of release 1.1 remain, each written down where it is measured:
 
