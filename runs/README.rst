@@ -238,6 +238,24 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 9,271 cells and 6,661 macros, 49.8%
+   * - `026 <026_release_2_0_first_pass.rst>`_
+     - release 2.0's first RTL (``c9ba5a3``), part gates below the port gates
+     - detailed route, stopped in its first repair iteration
+     - -101.8 placed, +65.0 at global route
+     - -14,831 placed, 0 at global route
+     - +10.9 at global route
+     - 0
+     - 19,355 router violations when stopped
+     - 9,407 cells with taps at global route, 9,370 after the tree (3,779 hold cells)
+   * - `027 <027_flat_gates.rst>`_
+     - ``2480546``, part and port-map gates beside their port and map gates, no dummy loads
+     - global route; trial F of the tree on its placement
+     - -79.2 placed, +68.5 at global route
+     - -5,244 placed, 0 at global route
+     - +14.1 at global route
+     - 0
+     - not routed
+     - 9,187 cells with taps at global route; 9,160 after the tree (2,665 hold cells), 9,124 in trial F
    * - `025 <025_release_1_1_repeat.rst>`_
      - release 1.1 from a clean clone of ``01bd68b`` in one ``make signoff``, identical to run 024's
      - sign-off, SIGNOFF PASS with ``--release``

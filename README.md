@@ -124,6 +124,16 @@ planted faults, and the outline derived from one cell-area figure with the
 macro and pin places found by query. Runs 026 and 027 are its first passes
 (`runs/026_release_2_0_first_pass.rst`, `runs/027_flat_gates.rst`).
 
+| Release 2.0 so far | Release 1.1 (run 024 or 025) | Release 2.0 | Run |
+|---|---|---|---|
+| Flip-flops with a synchronous reset | 10,463 of 10,647 | 5,823 of 10,647 | census, run 026's synthesis |
+| Synthesized standard-cell area | 8,112.7 um2 | 7,817.1 um2 | census, run 026 |
+| Standard cells with taps after the tree | 9,305.5 um2 (run 025) | 9,123.6 um2, 2,300 hold cells | run 027, trial F |
+| Standard cells with taps at global route | 9,501.6 um2 (run 025) | 9,187.3 um2, setup +68.5 ps, hold +14.1 ps, no overflow | run 027 |
+| Die | 154 x 216 um | 151.902 x 211.68 um (32,155 um2) | runs 026, 027 |
+| Standard-cell power at TT on the workload | 18.862 mW | not measured, no routed block | |
+| Bench, four-state run, mutants | 12 runs, pass, 27 of 30 and 16 of 20 | 12 runs, pass, 26 of 30 and 17 of 20 | commit `023ef09` |
+
 Open at `main`: release 2.0 is not signed off, and release 1.1 stays the
 signed-off release. Its three recovery targets, standard-cell area at most
 8,800 um2, standard-cell power at most 17.0 mW at TT on the workload, and a die
