@@ -128,7 +128,7 @@ macro and pin places found by query. Runs 026 and 027 are its first passes
 |---|---|---|---|
 | Flip-flops with a synchronous reset | 10,463 of 10,647 | 5,823 of 10,647 | census, run 026's synthesis |
 | Synthesized standard-cell area | 8,112.7 um2 | 7,817.1 um2 | census, run 026 |
-| Standard cells with taps after the tree | 9,305.5 um2 (run 025) | 9,123.6 um2, 2,300 hold cells | run 027, trial F |
+| Standard cells with taps after the tree | 9,489.9 um2 (run 025) | 9,123.6 um2, 2,300 hold cells | run 027, trial F |
 | Standard cells with taps at global route | 9,501.6 um2 (run 025) | 9,187.3 um2, setup +68.5 ps, hold +14.1 ps, no overflow | run 027 |
 | Die | 154 x 216 um | 151.902 x 211.68 um (32,155 um2) | runs 026, 027 |
 | Standard-cell power at TT on the workload | 18.862 mW | not measured, no routed block | |
