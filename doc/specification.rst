@@ -879,9 +879,11 @@ around it, all in the clock-tree hooks.
   the first buffer of each branch within the slew limit.
 * The macro clock pins are taken off their nets before the builder runs. Each
   macro then gets a leaf buffer of its own (BUFx8 for one clock pin, BUFx12f
-  for two), driven from the net above the leaf buffer of the nearest register
-  on the same gate, so that a macro and its port registers share all but the
-  last stage of the tree.
+  for two), driven from the net up to six buffers above the leaf buffer of the
+  nearest register on the same gate, and never from beyond that gate, so that
+  the register file is clocked ahead of the registers that write it.
+* The builder places no dummy loads. They took 1,022 cells, 129 um2 and
+  0.73 mW in release 1.1.
 * Clock wires are estimated on M5 (19 ohm/um) during the build, where the
   platform's default assumes 51 ohm/um.
 * After the builder, each clock-gate group whose mean arrival at SS lies
@@ -890,7 +892,11 @@ around it, all in the clock-tree hooks.
   different gates only loosely (365 to 434 ps against a 386 ps mean in a
   trial tree on run 020's placement), and port skew is measured against the mean of all registers.
   A leaf whose port registers come more than 30 ps early also gets a delay
-  buffer.
+  buffer. Three groups are aligned ahead of the mean on purpose: the active
+  enable maps by 55 ps, because they load the busy maps with no logic between,
+  and the ingress and egress port gates by 70 and 40 ps, because each clocks its
+  register file through a gate and a buffer about 60 ps after its own registers,
+  and the register file's write inputs need 50 ps of hold.
 * A clock buffer that drives a pin with more than 55 ps of slew at SS is
   upsized, and its net is split in two if that is not enough.
 * Timing is repaired only after the SDC has been read again with the tree
