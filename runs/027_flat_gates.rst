@@ -78,11 +78,16 @@ hold +14.1 ps and 9,187.3 um2 of standard cells with taps (about 8,962.6 um2 wit
      - 0
      - 0
 
+Trial G repeated trial F with the flow's hold margin at 10 ps in place of 15 ps (``HOLD_SLACK_MARGIN``). The tree
+stage came to 9,058.4 um2 with taps and 1,662 hold cells, 65 um2 less than trial F. The margin stays at 15 ps in
+the flow: release 1.1 signed off with +9.3 ps of hold at FF from a 15 ps margin, and a smaller margin needs a
+routed block and its sign-off to show that hold still passes.
+
 What is left
 ------------
 
-The tree stage is still about 325 um2 over the 8,800 um2 target without taps (8,898.9 um2 in trial F), and global
-route and the route stage add more. In trial F the hold cells still take 234.7 um2: 650 chains at the ingress
+The tree stage is still about 100 um2 over the 8,800 um2 target without taps (8,898.9 um2 in trial F), and global
+route adds about 30 um2 more (run 027). In trial F the hold cells still take 234.7 um2: 650 chains at the ingress
 register files, 406 at the ingress input registers, which lost the reset gate that used to delay their pin
 paths, and 217 at the enable maps' scan inputs. The standard-cell power of release 2.0 is not yet measured,
 because no release 2.0 block has been routed. Run 027 was not routed.
