@@ -45,7 +45,7 @@ The first route stopped 14 minutes in, with 144 violations counted at 30% of the
    [ERROR DRT-1231] Pin u_path_assign.enable_output_q\[345\]$_SDFF_PP0_/SE does not have access point
 
 That pin is on the ``scan_en`` tree in the middle of the block, on a net that the ECO did not touch. Commit
-``d429380`` made the script unroute the nets of such pins and route again in the same session. The second
+``d429380`` made the script unroute the nets of such pins and route again in the same openroad process. The second
 attempt passed that point but did not converge::
 
    Number of violations = 519     (first iteration)

@@ -64,7 +64,7 @@ def full_load(report_path):
     return values["power_mw"], values["macro_power_mw"], corner
 
 
-# Take the Liberty and SPEF that the sign-off power session read
+# Take the Liberty and SPEF that the sign-off power run read
 def signoff_inputs(script):
     if not script.is_file():
         raise CheckError(f"{script} is missing")
