@@ -83,6 +83,12 @@ stage came to 9,058.4 um2 with taps and 1,662 hold cells, 65 um2 less than trial
 the flow: release 1.1 signed off with +9.3 ps of hold at FF from a 15 ps margin, and a smaller margin needs a
 routed block and its sign-off to show that hold still passes.
 
+Trials H and I repeated trial F with six alignment passes, I also with the 10 ps hold margin. The port gates'
+groups then reached their early targets and the ingress register-file chains fell to 209 (H) and 173 (I), but
+the delay buffers of the extra passes (2,049 clock buffers against 1,917) and the ingress input registers, all
+512 of which then needed hold cells, gave 9,196.8 and 9,135.3 um2, and a hold miss of -14.5 ps that repair left
+in both. Three passes stay.
+
 What is left
 ------------
 
