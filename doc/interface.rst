@@ -203,12 +203,13 @@ SWAP
     replay at once (a new configuration is being built, so nothing has to be
     copied).
 CLEAR_STATUS
-    Sets the reject count, the first rejected request and the parity counts
-    to zero. A parity error sampled in the cycle that executes it is not
-    counted.
+    Sets ``REJECT`` (the reject count, the first rejected request, its reason
+    and the held bit) and the parity counts to zero. A parity error sampled in
+    the cycle that executes it is not counted.
 NOP
-    Does nothing and is not counted. A NOP is dropped as it is read, even
-    while a swap is armed.
+    Does nothing and is not counted. A NOP is dropped as it is read. Behind
+    an armed swap this holds until the first request of another kind, so
+    writes of NOPs alone right behind the SWAP take no room in the FIFO.
 
 .. list-table:: Reject reasons
    :header-rows: 1
@@ -233,7 +234,7 @@ NOP
      - opcode 6 to 15
 
 When an ADD has several causes, reason 3 is given before reason 1, and
-reason 1 before reason 2.
+reason 1 before reason 2. For a REMOVE, reason 3 is given before reason 4.
 
 Provisioning rule
 ~~~~~~~~~~~~~~~~~
@@ -285,7 +286,7 @@ address with bits ``[2:0]`` zero.
    * - 0x10
      - ``REJECT``
      - R
-     - ``[31:0]`` first rejected request, ``[34:32]`` its reason, ``[35]`` first reject held, ``[63:48]`` reject count (saturates at 65,535).
+     - ``[31:0]`` first rejected request as written, ignored bits included, ``[34:32]`` its reason, ``[35]`` first reject held, ``[63:48]`` reject count (saturates at 65,535).
    * - 0x18
      - ``PARITY``
      - R
@@ -318,23 +319,24 @@ address with bits ``[2:0]`` zero.
      - Swaps taken effect, modulo 256.
    * - ``[25:16]``
      - ``branches``
-     - Branches in the standby configuration.
+     - Branches in the standby configuration. While ``busy`` is high it may lag ``executed`` by one ADD.
    * - ``[63:48]``
      - ``executed``
      - Requests executed (NOP aside), rejected ones included, modulo 65,536.
 
 The status registers are copies, taken in the core domain and carried to the
-fabric domain by a handshake. A value that you read is at most 40 ns old, so
-after your last write, poll ``STATUS`` until ``executed`` and ``busy`` show
-that the requests are done.
+fabric domain by a handshake. A value that you read is at most 40 ns old at
+the end of the read's data phase, counted from the core cycle of what it shows
+(a request executed, a parity error sampled). So after your last write, poll
+``STATUS`` until ``executed`` and ``busy`` show that the requests are done.
 
 Bus responses
 ~~~~~~~~~~~~~
 
-Reads of ``STATUS``, ``REJECT``, ``PARITY`` and ``CONFIG`` complete with no
-wait state. ``ahb_hrdata`` is zero outside the data phase of a read that ends
-OKAY. The slave answers with the two-cycle ERROR response (``ahb_hreadyout``
-low and ``ahb_hresp`` high, then both high) in these cases:
+Reads of ``REQUEST``, ``STATUS``, ``REJECT``, ``PARITY`` and ``CONFIG``
+complete with no wait state. ``ahb_hrdata`` is zero outside the data phase of
+a read that ends OKAY. The slave answers with the two-cycle ERROR response
+(``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high) in these cases:
 
 * a transfer with ``ahb_hsize`` other than 3 or with ``ahb_haddr[2:0]``
   not zero,
@@ -345,11 +347,14 @@ low and ``ahb_hresp`` high, then both high) in these cases:
 * a write to ``REQUEST`` while a swap is armed and the FIFO is full, including
   a write that is already waiting. Its requests are discarded. This keeps the
   bus free for the status reads and the other slices' writes that must come
-  before ``ing_swap``.
+  before ``ing_swap``. Eight writes after the SWAP's own write fit in the
+  FIFO, also when that write carries a second request.
 
 A write to ``REQUEST`` when the FIFO is full and no swap is armed is held
-with ``ahb_hreadyout`` low until there is room, and then ends OKAY. IDLE and
-BUSY transfers end OKAY with no wait state and no effect.
+with ``ahb_hreadyout`` low until there is room, and then ends OKAY. Any other
+write to ``REQUEST`` ends OKAY with no wait state. Outside its own data phases
+the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. IDLE and BUSY
+transfers end OKAY with no wait state and no effect.
 
 Resets
 ------
@@ -377,10 +382,10 @@ while the logic behind it is in reset.
      - Counts zero. The fabric copies read zero until refreshed.
      - The fabric copies read zero until refreshed (at most 40 ns after release).
    * - Datapath
-     - Egress outputs low from the first ``core_clk`` edge of the reset. Ingress words are ignored until the third ``core_clk`` edge after release. The frame count starts at cycle 0 and follows the next ``ing_sof``.
+     - Egress outputs low from the first ``core_clk`` edge of the reset. Ingress words are ignored until the third ``core_clk`` edge after release. The frame count starts at cycle 0 and follows the next ``ing_sof``. Every egress word is invalid until a swap makes a branch active. Until the next ``ing_sof``, ``egr_sof`` comes every ``N`` cycles, first in the cycle after the seventh ``core_clk`` edge after ``core_rst_n`` rises.
      - Unchanged. Traffic goes on.
    * - AHB
-     - Every transfer gets ERROR until the fabric domain sees the core domain out of reset, at most 8 ``fab_clk`` cycles after ``core_rst_n`` rises. A write to ``REQUEST`` may then be held with a few wait states until the FIFO has left reset, and ends OKAY. A write that ends OKAY after ``core_rst_n`` falls but before the fabric domain sees the reset (about three ``fab_clk`` cycles) is discarded with the other unread requests.
+     - Every transfer gets ERROR until the fabric domain sees the core domain out of reset, at most 8 ``fab_clk`` cycles after ``core_rst_n`` rises. A write to ``REQUEST`` may then be held with wait states, at most 8 ``fab_clk`` cycles, until the FIFO has left reset, and ends OKAY. A write that ends OKAY after ``core_rst_n`` falls but before the fabric domain sees the reset (about three ``fab_clk`` cycles) is discarded with the other unread requests.
      - From the first ``fab_clk`` edge that samples ``fab_rst_n`` low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and nothing is accepted (see Fabric reset on the bus). A transfer may start in the first cycle after release. A write to ``REQUEST`` may then be held with wait states, at most 8 ``fab_clk`` cycles, until the FIFO has left reset, and ends OKAY.
 
 Fabric reset on the bus
@@ -463,6 +468,8 @@ The outcome where requests or events meet on one resource:
    * - SWAP with an empty standby configuration
      - Allowed. After it takes effect nothing is switched.
    * - ``ing_sof`` at a new phase
-     - The frame count restarts with it, and ``egr_sof`` follows the new phase from then on (``2N + 5`` cycles after each ``ing_sof``). The egress frames that start within ``3N`` cycles after the change carry undefined words, which may be marked valid, and within the first ``2N + 5`` cycles ``egr_sof`` may also come at the old phase. Parity and the zero data of invalid words still hold. Later frames are correct.
+     - The frame count restarts with it. From ``2N + 5`` cycles after the change, ``egr_sof`` comes ``2N + 5`` cycles after each ``ing_sof``. Before then it may come at the old phase, the new one or both. The egress frame in progress at the change, and those that start within ``3N`` cycles after it, carry undefined words, which may be marked valid. Parity and the zero data of invalid words still hold. Later frames are correct.
+   * - ``ing_sof`` at a new phase within ``N - 2`` cycles after an ``ing_sof`` that carries ``ing_swap`` while a swap is armed
+     - The swap takes effect once, with the frame of that ``ing_sof`` or with the first frame at the new phase.
    * - Requests during either reset
      - Not accepted. FIFO contents are discarded.

@@ -144,8 +144,10 @@ export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # which the hooks set. The repair before placement keeps 20 ps, because placement has no repair of its own and
 # its margin only bounds what it predicts.
 export SETUP_SLACK_MARGIN = 20
-# Release 1.1 signed off with +9.3 ps of hold at FF from 15 ps here, and the routed-block ECO below mends what
-# routing takes beyond it at 8 ps. 10 ps took 638 hold cells (65 um2) off trial F's tree stage (trial G).
+# Release 1.1 signed off with +9.3 ps of hold at FF from 15 ps here. 10 ps took 638 hold cells (65 um2) off
+# trial F's tree stage (trial G). The routed-block ECO below times the input budgets against the reference pin
+# that the tree stage chose, so in run 028 it planned no hold buffer at the input ports, where sign-off read
+# -11.5 ps at FF.
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and streaming
