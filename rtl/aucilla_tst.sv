@@ -121,6 +121,7 @@ module aucilla_tst #(
   logic       ingress_page;
   logic [6:0] slot_t;
   logic [6:0] slot_t_next;
+  logic       slot_jump;
   logic       frame_next;
   logic       ingress_read_page;
   logic       egress_write_page;
@@ -152,6 +153,7 @@ module aucilla_tst #(
     .ingress_page      (ingress_page),
     .slot_t            (slot_t),
     .slot_t_next       (slot_t_next),
+    .slot_jump         (slot_jump),
     .frame_next        (frame_next),
     .ingress_read_page (ingress_read_page),
     .egress_write_page (egress_write_page),
@@ -226,6 +228,7 @@ module aucilla_tst #(
     .scan_mode             (scan_mode),
     .read_enable           (read_open),
     .slot_t                (slot_t),
+    .slot_jump             (slot_jump),
     .standby_addr          (standby_addr),
     .standby_read          (standby_read),
     .standby_write         (standby_write),

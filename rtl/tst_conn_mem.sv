@@ -8,6 +8,7 @@ module tst_conn_mem #(
   input  logic         scan_mode,
   input  logic         read_enable,
   input  logic [6:0]   slot_t,
+  input  logic         slot_jump,
   input  logic [6:0]   standby_addr,
   input  logic         standby_read,
   input  logic         standby_write,
@@ -31,6 +32,7 @@ module tst_conn_mem #(
   localparam int SELECT = 1;
   localparam int EGRESS = 2;
   localparam logic [7:0] REPLAY_CYCLES = 8'(N + 3);
+  localparam logic [7:0] RESTART_CYCLES = 8'(N + 4);
 
   logic            page_q;
   logic [4:1]      page_delay_q;
@@ -43,6 +45,7 @@ module tst_conn_mem #(
   logic            replay_clk;
   logic            ingress_page;
   logic            replay_hit;
+  logic            replay_restart;
   logic            standby_access;
 
   logic [2:0]       read_page;
@@ -108,7 +111,12 @@ module tst_conn_mem #(
   // Mark each replay-map slot as stage t reads it in the first frame after
   // the swap. The count covers that frame and the four cycles until the
   // egress-address pair has written its last slot.
-  assign replay_hit = swap_take ? replay_map[0] : (replay_count_q >= 8'd5) & replay_map_q[slot_t];
+  assign replay_hit = swap_take ? replay_map[slot_t] : (replay_count_q >= 8'd5) & replay_map_q[slot_t];
+
+  // Start the count again for a whole frame when a phase change of ing_sof
+  // moves slot t before every slot has been read. Slots read twice are
+  // copied twice, which is harmless, because the active page holds still.
+  assign replay_restart = slot_jump & (swap_take | (replay_count_q > 8'd5));
 
   always_ff @(posedge read_clk) begin
     if (rst || replay_abort) begin
@@ -116,7 +124,9 @@ module tst_conn_mem #(
       replay_count_q <= 8'd0;
     end else begin
       replay_q <= {replay_q[3:1], replay_hit};
-      if (swap_take) begin
+      if (replay_restart) begin
+        replay_count_q <= RESTART_CYCLES;
+      end else if (swap_take) begin
         replay_count_q <= REPLAY_CYCLES;
       end else if (replay_count_q != 8'd0) begin
         replay_count_q <= replay_count_q - 8'd1;

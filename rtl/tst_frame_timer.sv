@@ -19,6 +19,7 @@ module tst_frame_timer #(
   output logic       ingress_page,
   output logic [6:0] slot_t,
   output logic [6:0] slot_t_next,
+  output logic       slot_jump,
   output logic       frame_next,
   output logic       ingress_read_page,
   output logic       egress_write_page,
@@ -50,6 +51,7 @@ module tst_frame_timer #(
   logic [6:0] cycle_next;
   logic [6:0] slot_next;
   logic [6:0] egress_next;
+  logic       next_page;
   logic       busy;
 
   // Sample the frame pulses
@@ -138,14 +140,20 @@ module tst_frame_timer #(
 
   assign egress_open = read_open | (egress_q == 7'd1) | egr_sof_q;
 
+  // Write slot 0 of a new frame in the cycle after its ing_sof, which at a
+  // phase change still holds the old count. The frame takes the page that
+  // the count moves to at the next edge.
+  assign next_page = page_q ^ (cycle_q == LAST);
+
   // Outputs
   assign frame_start       = sof_q;
   assign swap_request      = swap_q;
-  assign ingress_write     = cycle_q[0];
-  assign ingress_slot      = cycle_q[6:1];
-  assign ingress_page      = page_q;
+  assign ingress_write     = sof_q | cycle_q[0];
+  assign ingress_slot      = sof_q ? 6'd0 : cycle_q[6:1];
+  assign ingress_page      = sof_q ? next_page : page_q;
   assign slot_t            = slot_q;
   assign slot_t_next       = slot_next;
+  assign slot_jump         = sof_q & (slot_q != 7'd3);
   assign frame_next        = frame_next_q;
   assign ingress_read_page = page_delay_q[2];
   assign egress_write_page = page_delay_q[5];
