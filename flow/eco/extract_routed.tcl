@@ -11,3 +11,14 @@ write_spef $::env(ECO_SPEF)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Read the SDC again, so that the port budgets count from the routed tree's mean arrival, as in sign-off
+# The SDC that the flow wrote names the reference pin that the tree stage chose before its own edits. Run 028's
+# ECO read hold at the input ports as met (+0.2 ps at FF), and sign-off read -11.5 ps there.
+set ::clock_tree_built 1
+source $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+foreach key [array names ::clock_arrival::chosen] {
+  lassign [split $key ,] clock_name pin_name
+  puts "eco: port budgets of $clock_name count from $pin_name"
+}

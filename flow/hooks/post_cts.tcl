@@ -189,6 +189,20 @@ for { set pass 1 } { $pass <= $::env(CLOCK_GROUP_PASSES) } { incr pass } {
   estimate_parasitics -placement
 }
 
+# Link the scan chains of each clock again by clock arrival, now that the tree is built
+# This runs ahead of the port-register window, because it chooses the flops at scan_in and scan_out.
+if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
+  source [file join [file dirname [info script]] .. scan order_by_clock.tcl]
+  foreach { clock first last } $::env(SCAN_CHAINS) {
+    set chains {}
+    for { set chain $first } { $chain <= $last } { incr chain } {
+      lappend chains $chain
+    }
+    order_scan_chains $chains $::env(SCAN_ORDER_STEP_PS)
+  }
+  estimate_parasitics -placement
+}
+
 # Delay each leaf whose port registers arrive more than CLOCK_PORT_WINDOW ahead of their clock's mean
 # Sign-off holds only the port registers to their clock's mean. Run 020's tree left u_path_assign.find_used_q on a
 # leaf 47 ps early, inside a group that was aligned.
@@ -300,19 +314,6 @@ foreach driver [slow_clock_drivers] {
 puts "cts: $split_leaves clock nets split"
 if { $split_leaves > 0 } {
   detailed_placement
-  estimate_parasitics -placement
-}
-
-# Link the scan chains again by clock arrival, now that the tree is built
-if { $::env(SCAN_ORDER_STEP_PS) > 0 } {
-  source [file join [file dirname [info script]] .. scan order_by_clock.tcl]
-  set chains {}
-  foreach { clock first last } $::env(SCAN_CHAINS) {
-    for { set chain $first } { $chain <= $last } { incr chain } {
-      lappend chains $chain
-    }
-  }
-  order_scan_chains $chains $::env(SCAN_ORDER_STEP_PS)
   estimate_parasitics -placement
 }
 

@@ -98,8 +98,20 @@ proc order_scan_chains { chains step_ps } {
   set block [ord::get_db_block]
   set removed 0
   set moved 0
+
+  # Find the mean arrival over every flop of the chains
+  set traced [dict create]
+  set arrivals {}
   foreach chain $chains {
-    lassign [trace_scan_chain $chain] flops buffers
+    dict set traced $chain [trace_scan_chain $chain]
+    foreach flop [lindex [dict get $traced $chain] 0] {
+      lappend arrivals [flop_clock_arrival $flop]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  foreach chain $chains {
+    lassign [dict get $traced $chain] flops buffers
     set head [[[lindex $flops 0] findITerm SI] getNet]
     set tail [scan_out_load $chain [lindex $flops end]]
 
@@ -132,6 +144,32 @@ proc order_scan_chains { chains step_ps } {
     set entries [lsort -integer -index 3 $entries]
     set entries [lsort -integer -index 2 $entries]
     set ordered [lmap entry [lsort -integer -decreasing -index 1 $entries] { lindex $entry 0 }]
+
+    # Start and end the chain at the flops nearest the mean arrival
+    # The flops at scan_in and scan_out are port registers, which sign-off holds to their clock's mean, and the
+    # order above would put a flop of the latest leaf at scan_in and one of the earliest at scan_out. Each of the
+    # two moves costs one shift from an earlier to a later leaf.
+    foreach end {head tail} {
+      set best -1
+      set best_distance 0.0
+      set index 0
+      foreach flop $ordered {
+        set distance [expr {abs([flop_clock_arrival $flop] - $mean)}]
+        set allowed [expr {$end eq "head" || ($index > 0 && ![string match *meta_q* [$flop getName]])}]
+        if { $allowed && ($best < 0 || $distance < $best_distance) } {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set chosen [lindex $ordered $best]
+      set ordered [lreplace $ordered $best $best]
+      if { $end eq "head" } {
+        set ordered [concat [list $chosen] $ordered]
+      } else {
+        lappend ordered $chosen
+      }
+    }
 
     # End no chain on a synchronizer's first stage
     if { [string match *meta_q* [[lindex $ordered end] getName]] } {
