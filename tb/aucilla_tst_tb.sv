@@ -1896,6 +1896,152 @@ module aucilla_tst_tb;
     check_counts(label, status, 1, 1);
   endtask
 
+  // Replay across a phase change
+  // The swap run closes with this sequence, whose requests and tables the
+  // bench writes itself. ing_sof moves to a new phase in the cycle that
+  // takes a swap, and later half a frame into the replay of another. A swap
+  // with no change must then still show that configuration at every slot,
+  // because the replay must copy every changed slot however the frame count
+  // restarts. The tables sit below those of the reswap sequence.
+  localparam int REPLAY_TABLE = TABLES - 7;
+  localparam int REPLAY_WATCHDOG_US = 14;
+
+  // Give the source of each output slot in the three configurations
+  // Variants 0 and 1 give every output slot a source, the second shifted by
+  // one port and one slot. Variant 2 gives each of input ports 7 to 4 two
+  // whole output ports, so first fit fills every internal slot.
+  function automatic logic [15:0] replay_source(int variant, int out_port, int out_slot);
+    int in_port;
+    int in_slot;
+    if (variant < 2) begin
+      in_port = (out_port + out_slot + variant) % PORTS;
+      in_slot = out_slot == SLOTS - 1 ? variant : (7 * out_slot + out_port + variant) % SLOTS;
+    end else begin
+      in_port = PORTS - 1 - out_port / 2;
+      in_slot = (5 * out_slot + out_port) % SLOTS;
+    end
+    return {3'd0, 1'b1, 1'b0, 3'(in_port), 2'd0, 6'(in_slot)};
+  endfunction
+
+  task automatic provision_every_slot(int table_number, int variant);
+    logic [31:0] requests [$];
+    for (int index = 0; index < 512; index++)
+      tables[table_number * 512 + index] = 16'd0;
+
+    // Build the adds and the table they lead to
+    requests.push_back(REQUEST_CLEAR);
+    for (int out_port = 0; out_port < PORTS; out_port++)
+      for (int out_slot = 0; out_slot < SLOTS; out_slot++) begin
+        logic [15:0] entry;
+        entry = replay_source(variant, out_port, out_slot);
+        tables[table_number * 512 + out_port * 64 + out_slot] = entry;
+        requests.push_back(request_add(int'(entry[10:8]), int'(entry[5:0]), out_port, out_slot));
+      end
+    if (requests.size() % 2 == 1)
+      requests.push_back(REQUEST_NOP);
+
+    // Write them two to a beat
+    $display("bench: core cycle %0d, CLEAR and %0d adds into table %0d", core_cycle, PORTS * SLOTS, table_number);
+    for (int index = 0; index < requests.size(); index += 2)
+      write_pair(requests[index], requests[index + 1]);
+    expected_branches = PORTS * SLOTS;
+    wait_requests_done();
+  endtask
+
+  // Swap and move ing_sof to the given cycle after the one that carries ing_swap
+  task automatic swap_phase_moved(int table_number, int offset);
+    write_pair(REQUEST_SWAP, REQUEST_NOP);
+    command_wait_armed();
+    swap_next_table = table_number;
+    swap_next_sof = 1'b1;
+    while (swap_next_sof)
+      @(core_sample);
+    phase_countdown = offset - frame_position;
+    $display("bench: swap to table %0d with frame %0d, ing_sof moved to %0d cycles later", table_number,
+             swap_frame, offset);
+    expected_swaps++;
+    wait_requests_done();
+  endtask
+
+  task automatic run_replay_phase();
+    $display("bench: core cycle %0d, replay across a phase change", core_cycle);
+
+    // Swap in a full configuration at the regular phase
+    provision_every_slot(REPLAY_TABLE, 0);
+    swap_checked(REPLAY_TABLE, 1'b0);
+    wait_frames(1);
+
+    // Swap in the shifted one and move ing_sof to the cycle that takes it
+    provision_every_slot(REPLAY_TABLE + 1, 1);
+    swap_phase_moved(REPLAY_TABLE + 1, FRAME - 2);
+    wait_frames(4);
+
+    // Swap with no change
+    $display("bench: core cycle %0d, swap with no change after the take at the new phase", core_cycle);
+    swap_checked(REPLAY_TABLE + 1, 1'b0);
+    wait_frames(2);
+
+    // Fill every internal slot and move ing_sof half a frame after the take
+    provision_every_slot(REPLAY_TABLE + 2, 2);
+    swap_phase_moved(REPLAY_TABLE + 2, FRAME - 2 + FRAME / 2);
+    wait_frames(4);
+
+    // Swap with no change
+    $display("bench: core cycle %0d, swap with no change after the move in mid-replay", core_cycle);
+    swap_checked(REPLAY_TABLE + 2, 1'b0);
+    wait_frames(2);
+  endtask
+
+  // Parity at a phase change
+  // The frame run closes with this sequence. A new ing_sof comes in an odd
+  // cycle of the old count with a bad parity word on port 0 in slot 0 of the
+  // new frame, then another in an even cycle with one on port 1. Slot 0 is
+  // sampled in the ing_sof cycle whatever the old count, so PARITY must count
+  // both.
+  localparam int PHASE_PARITY_WATCHDOG_US = 3;
+
+  task automatic phase_bad_parity(int port, int position);
+    // Wait for a frame start and move ing_sof to the given cycle of that frame
+    @(core_sample);
+    while (frame_position != 0)
+      @(core_sample);
+    phase_countdown = position;
+    while (phase_countdown != 1)
+      @(core_sample);
+
+    // Set the bad word for the cycle that brings ing_sof
+    parity_inject[port] = 1;
+    @(core_sample);
+    if (parity_inject[port] != 0 || frame_position != 0)
+      fail($sformatf("bad parity word on port %0d not driven in slot 0 of the new frame", port));
+    $display("bench: core cycle %0d, ing_sof moved to cycle %0d of the frame, bad parity on port %0d in slot 0",
+             core_cycle, position, port);
+  endtask
+
+  task automatic run_phase_parity();
+    logic [63:0] status;
+    $display("bench: core cycle %0d, parity at a phase change", core_cycle);
+
+    // Clear the parity counts
+    drain_bus();
+    wait_idle_status(status);
+    write_pair(REQUEST_CLEAR_STATUS, REQUEST_NOP);
+    wait_done(64'(status[63:48] + 16'd1) << 48, 64'hffff_0000_0000_0007, 64'd0, {64{1'b1}});
+    for (int port = 0; port < PORTS; port++)
+      parity_count[port] = 0;
+
+    // Move ing_sof to an odd cycle, then to an even one
+    phase_bad_parity(0, FRAME - 17);
+    wait_frames(1);
+    phase_bad_parity(1, FRAME / 2 + 16);
+    wait_frames(1);
+    check_parity_counts(64'h0101);
+    $display("bench: core cycle %0d, PARITY read after both phase changes", core_cycle);
+
+    // Let the egress be judged again at the new phase
+    wait_frames(4);
+  endtask
+
   // Main
   initial begin
     logic [63:0] header;
@@ -2029,6 +2175,10 @@ module aucilla_tst_tb;
       watchdog_us += RESWAP_WATCHDOG_US;
     if (test_name == "reset_fab")
       watchdog_us += MID_RESET_WATCHDOG_US;
+    if (test_name == "swap")
+      watchdog_us += REPLAY_WATCHDOG_US;
+    if (test_name == "frame")
+      watchdog_us += PHASE_PARITY_WATCHDOG_US;
     $display("bench: run %s, SLOTS %0d, core period %.3f ns, fabric period %.1f ns", test_name, SLOTS,
              core_period, FAB_PERIOD);
 
@@ -2050,6 +2200,10 @@ module aucilla_tst_tb;
       run_reswap();
     if (test_name == "reset_fab")
       run_mid_reset();
+    if (test_name == "swap")
+      run_replay_phase();
+    if (test_name == "frame")
+      run_phase_parity();
     drain_frames();
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
