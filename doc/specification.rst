@@ -464,7 +464,10 @@ The input registers sample the pins in every cycle. The ingress macro is
 written at input slot ``i`` in cycle ``2i + 1``, from the sample of cycle
 ``2i``, and only for a valid word. The valid array is written in every slot.
 ``ing_sof`` and ``ing_swap`` are registered like the data, and after an
-``ing_sof`` at a new phase the counts restart in the second cycle. The last write of frame
+``ing_sof`` at a new phase the counts restart in the second cycle. Slot 0 of
+every frame is written in the cycle after its ``ing_sof``, in the page that
+the count takes at the next edge, because at a phase change that cycle still
+holds the old count. The last write of frame
 ``F`` is in cycle ``N - 1``, one cycle before the internal frame's first read
 in cycle ``N``. The egress macro is read at output slot ``k`` in cycle
 ``2N + 3 + 2k``, one cycle after the last egress write of the frame in cycle
@@ -582,7 +585,12 @@ ends a replay at once, because after a clear no stale field can be enabled.
 
 ``replay_busy`` is high from the cycle after ``swap_take`` to the last
 egress-address replay write, ``N + 3`` cycles after ``swap_take``, whatever
-the replay map holds. After ``replay_abort`` no further replay write starts,
+the replay map holds. In the take cycle the replay map is read at slot ``t``
+directly. A phase change of ``ing_sof`` moves slot ``t`` to 4 and would leave
+the slots after the jump unread, so the frame timer reports the jump
+(``slot_jump``), and while slots are still to be read the count starts again
+with ``N + 4`` cycles. Slots read before the jump are then copied twice,
+which is harmless, because the active page does not change during a replay. After ``replay_abort`` no further replay write starts,
 and a write already pending in that cycle still completes. The engine makes
 no standby access until three cycles after ``swap_take`` or two after
 ``replay_abort``, so the two never meet on one macro. A swap request in the
@@ -710,6 +718,9 @@ long. Reset is active high inside the block.
    * - ``slot_t[6:0]``
      - in
      - internal slot of stage ``t``
+   * - ``slot_jump``
+     - in
+     - pulse in the cycle before an ``ing_sof`` at a new phase moves slot ``t`` to 4
    * - standby port, ``swap_take``, ``replay_map``, ``replay_abort``
      - in
      - from ``tst_path_assign``

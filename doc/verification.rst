@@ -14,7 +14,9 @@ document.
 
 Release 1.1 changed the AHB outputs' reset behaviour by a functional ECO,
 whose RTL and bench patches are now part of ``rtl/`` and ``tb/``. The bench in
-``tb/`` is release 1.1's and is held fixed while the register style changes.
+``tb/`` is release 1.1's with two checks added for phase changes of
+``ing_sof``, one at the end of the ``swap`` run and one at the end of the
+``frame`` run.
 ``make bench``, ``make slots48`` and ``make four-state`` build from ``rtl/``
 and ``tb/``, and ``signoff/aucilla_tst.toml`` signs them off. The figures
 below are those of release 1.1 unless a line says otherwise.
@@ -158,8 +160,17 @@ Test plan
        takes the swap. A third configuration follows at the new phase. Every
        egress frame is checked at every slot from the first one that shows
        each configuration. The watchdog covers the script and the sequence.
+
+       A replay sequence follows. A configuration of 512 branches is swapped
+       in, then one of 512 branches shifted by one port and one slot, with
+       ``ing_sof`` moved to the cycle that takes the swap, then a swap with no
+       change. A configuration in which input ports 7 to 4 each feed two whole
+       output ports, so that every internal slot is used, is swapped in with
+       ``ing_sof`` moved half a frame after the take, in mid-replay, then a
+       swap with no change. After each swap with no change every slot must
+       carry the configuration, so every dirty slot must have been replayed.
      - R4, R5, R6, R11, S4, requests while armed, swap of an empty
-       configuration, phase change
+       configuration, phase change, replay across a phase change
    * - ``remove``
      - Eight consecutive adds in one internal slot and eight in the next,
        checked after the swap and again after the other page becomes active.
@@ -218,8 +229,11 @@ Test plan
      - S1, R7
    * - ``frame``
      - Missing ``ing_sof``, ``ing_sof`` early, late and at an odd phase, and a
-       swap at the new phase.
-     - phase change
+       swap at the new phase. The run ends with ``ing_sof`` moved to an odd
+       cycle of the old count (111) with a bad parity word on port 0 in slot 0
+       of the new frame, then to an even one (80) with one on port 1, and
+       ``PARITY`` must count both.
+     - phase change, slot 0 sampled at a phase change
    * - ``idle``
      - Idle, active and idle again. Ports 0 and 2 go idle in mid-frame after
        filling both pages, while branches from both stay active, and their
