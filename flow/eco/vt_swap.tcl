@@ -98,21 +98,26 @@ proc sharpen_clock_leaves { limit_ps } {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set drivers [dict create]
+  set driver_insts [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if { $slew <= $limit_ps } {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set name [get_full_name [get_cells -of_objects $driver]]
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
       if { ![dict exists $drivers $name] || [dict get $drivers $name] < $slew } {
         dict set drivers $name $slew
+        dict set driver_insts $name [sta::sta_to_db_inst $cell]
       }
     }
   }
+
+  # Take each driver's instance from the timer, because a gate's name holds escaped brackets
   set swaps [dict create]
   dict for {name slew} $drivers {
-    set inst [$block findInst $name]
+    set inst [dict get $driver_insts $name]
     set master [[$inst getMaster] getName]
     if { ![regsub {^(BUF[^_]*_ASAP7_75t)_(L|R)$} $master {\1_SL} twin_name] } {
       puts "eco: clock driver $name ($master) left as it is, worst pin slew [format %.1f $slew] ps"
