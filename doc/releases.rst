@@ -12,6 +12,11 @@ and fails hold at ten input-port paths, the skew of three port registers, two cr
 changed and the idle-power limit, so the release run is still to be made. Release 1.1 remains the signed-off release. The figures
 below are run 028's.
 
+Release 2.0 also mends two faults at a phase change of ``ing_sof``. The replay after a swap now copies every
+changed slot when the phase moves during it, and then ends ``N + 4`` cycles after the last such ``ing_sof``. Slot
+0 of a frame begun by a phase change is now written, and its parity is checked. Run 028's block is of the RTL
+before the mend, and the mended RTL has not been signed off yet.
+
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -258,6 +258,16 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0 router violations, drc and lvs pass
      - 8,755.4 cells and 6,661 macros, 49.9%; 8,748.9 at global route, 8,717.2 after the tree (1,361 hold
        cells)
+   * - `029 <029_phase_change_mend.rst>`_
+     - ``9576269``, release 2.0's RTL with the phase-change mend; chains ended near the mean, ECO on the routed
+       tree's mean (``4146acb``)
+     - detailed route, stopped in the routed-block ECO's swap plan (mended in ``2707699``)
+     - -46.4 placed, +67.8 at global route, +9.1 at SS on the routed block
+     - -527 placed, 0 at global route
+     - +10.0 after the tree, +2.7 at FF on the routed block
+     - 0
+     - 0 router violations
+     - 15,724 with macros and taps at global route, 50%
    * - `027 <027_flat_gates.rst>`_
      - ``2480546``, part and port-map gates beside their port and map gates, no dummy loads
      - global route; trial F of the tree on its placement

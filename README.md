@@ -25,8 +25,18 @@ Release 1.1 is the signed-off release, and the one in the chip. Release 2.0,
 which recovers standard-cell area and power with the same ports, pin edges,
 pin order and function, is in progress on `main` and is not signed off. At
 `main` the repository holds one design, release 2.0's RTL, and release 1.1's
-bench, which is locked. `make signoff` takes that RTL through the whole flow
-from synthesis.
+bench with two added checks for phase changes of `ing_sof`. `make signoff`
+takes that RTL through the whole flow from synthesis.
+
+The RTL at `main` mends two faults at a phase change of `ing_sof`, from
+commit `9576269`: the replay after a swap now copies every changed slot when
+the phase moves during it, and slot 0 of a frame begun by a phase change is
+now written and its parity checked. The bench's `swap` and `frame` runs
+check both, and both checks fail on the RTL before the mend. Run 028's block
+and every release 2.0 figure below are of the RTL before the mend. Run 029
+(`runs/029_phase_change_mend.rst`) routed the mended RTL with no router
+violation and stopped in the routed-block ECO, whose fault is mended in
+commit `2707699`, so the mended RTL has no sign-off yet.
 
 Run 028 (`runs/028_release_2_0_routed.rst`) is release 2.0's first routed
 block, built from commit `8527104`. Its sign-off, without `--release`, met the
@@ -36,9 +46,13 @@ and ended SIGNOFF FAIL on three checks: hold at ten input-port paths (-11.5 ps
 at FF), the skew of three port registers at SS (52.0 ps against 45.5 ps), both
 rooted in the tree stage and the routed-block ECO, and two crossings whose
 names synthesis changed, which the configuration now lists. The first two
-stand in `signoff/pending`. The release run is still to be made, placed
-against the tree latencies of run 028's routed tree and with the stage margins
-that run 028 set again.
+stand in `signoff/pending`, keyed by the failing items. The release run is
+still to be made from a clean checkout, placed against the tree latencies of
+run 028's routed tree and with the stage margins that run 028 set again. Since
+run 028 the tree stage starts and ends each scan chain at the flops nearest
+the clock's mean arrival, and the routed-block ECO times the port budgets
+against the routed tree's mean, as sign-off does. Neither is judged by a
+sign-off yet.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -49,9 +63,7 @@ that run 028 set again.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: check out the
 commit, link `build/` to an empty folder, and run the command in the table.
-Their sign-off records are runs 022 and 024. Against the lock of today, their
-`lock` item fails, because `tb/` at those commits holds release 1.0's bench
-and not the locked bench of release 1.1.
+Their sign-off records are runs 022 and 024.
 
 Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
 outputs from registers (`doc/releases.rst`). Run 025 made it in one `make
@@ -88,7 +100,7 @@ are still release 1.1's.
 | Four-state reset simulation | no unknown output or reset register where defined | pass | pass, with every reset-keeping register | `make four-state` |
 | Bench, gate level | passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Equivalence | final equals synthesized, and matches the RTL | both pass | both pass | sign-off `equiv`, `rtl` |
-| Bench | passes on the RTL | 12 runs pass (16 of 16 items) | 12 runs pass (16 of 16 items), the locked bench | sign-off `bench` |
+| Bench | passes on the RTL | 12 runs pass (16 of 16 items) | 12 runs pass (16 of 16 items), release 1.1's bench | sign-off `bench` |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 | sign-off `mutants` |
 | Planted faults | each review hazard caught | 7 of 7 | 9 of 9, with the two faults of the part and entry gates | sign-off `faults` |
@@ -136,8 +148,9 @@ signed-off release. Run 028 fails hold at ten input-port paths and the skew of
 three port registers (both in `signoff/pending` with their causes), and its
 idle power (20.1% of the smaller full load against 15%), its RC correlation on
 M2 and M7 and its stage margins stand there as own-check rows. The `rebuilt` comparison stays open until the views of the run that the
-release repeats are committed. The release run from a clean checkout, the
-views in `handoff/` and the README's release row for 2.0 are still to be made.
+release repeats are committed. The layout and sign-off of the mended RTL,
+the release run from a clean checkout, the views in `handoff/` and the
+README's release row for 2.0 are still to be made.
 
 These limits remain, each written down where it is measured:
 
@@ -149,6 +162,8 @@ These limits remain, each written down where it is measured:
   route 2 h 39 min, then the routed-block ECO, whose second route of 19 split
   nets took about an hour), against 2 h 29 min in run 024, so a release run
   now takes about six hours.
+- Run 029's detailed route of the mended RTL took 1 h 24 min on fourteen
+  threads but peaked at 45.7 GB of the machine's 48 GB.
 - The clock tree report reads 63.2 ps of slew at SS at one register-file clock
   buffer (`macro_clkbuf_1/Y`). The sign-off limit of 60 ps applies at TT,
   where the routed block reads 47.5 ps, and the SDC sets no clock-path
