@@ -145,9 +145,8 @@ export MODE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # its margin only bounds what it predicts.
 export SETUP_SLACK_MARGIN = 20
 # Release 1.1 signed off with +9.3 ps of hold at FF from 15 ps here. 10 ps took 638 hold cells (65 um2) off
-# trial F's tree stage (trial G). The routed-block ECO below times the input budgets against the reference pin
-# that the tree stage chose, so in run 028 it planned no hold buffer at the input ports, where sign-off read
-# -11.5 ps at FF.
+# trial F's tree stage (trial G). The routed-block ECO below reads the mode SDC again, so that it times the input
+# budgets from the routed tree's mean arrival, as sign-off does.
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and streaming
