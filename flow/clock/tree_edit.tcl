@@ -83,6 +83,29 @@ proc tree_insert_buffer { iterm master name } {
   return $buffer
 }
 
+# Hang some loads of a clock net on a new buffer from that net, placed at their centre
+proc tree_hang_loads { iterms master name } {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Give the half of a leaf's loads farther from its driver a copy of the driver, each buffer at its half's centre
 proc tree_split_leaf { driver name } {
   set block [ord::get_db_block]

@@ -235,18 +235,40 @@ dict for {clock pins} $latencies {
     lappend times $time
     set iterm [sta::sta_to_db_pin $pin]
     if { [dict exists $port_registers [$iterm getInst]] } {
-      dict lappend leaves [tree_net_driver [$iterm getNet]] $time
+      dict lappend leaves [tree_net_driver [$iterm getNet]] [list $time $iterm]
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  dict for {driver leaf_times} $leaves {
-    set early [expr {$mean - [tcl::mathfunc::min {*}$leaf_times]}]
+  dict for {driver members} $leaves {
+    set early [expr {$mean - [tcl::mathfunc::min {*}[lmap member $members { lindex $member 0 }]]}]
     if { $driver eq "" || $early <= $::env(CLOCK_PORT_WINDOW) } {
       continue
     }
     set leaf [$driver getInst]
-    tree_insert_buffer [tree_clock_input $leaf] $delay_master clkbuf_delay_$delay_buffers
-    puts [format "cts: %s leaf %s has port registers %.1f ps early" $clock [$leaf getName] $early]
+
+    # Delay only the early port registers where the net also drives tree buffers or gates
+    # Run 029 delayed a level-1 buffer of the request gate's tree for one flop that the alignment had hung on its
+    # net, so every leaf below it came 42 ps later and the scan_out flop of chain 6 sat 48.9 ps from the mean.
+    set mixed 0
+    foreach load [tree_net_loads [$driver getNet]] {
+      if { ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]] } {
+        set mixed 1
+      }
+    }
+    if { $mixed } {
+      set pins {}
+      foreach member $members {
+        if { $mean - [lindex $member 0] > $::env(CLOCK_PORT_WINDOW) } {
+          lappend pins [lindex $member 1]
+        }
+      }
+      tree_hang_loads $pins $delay_master clkbuf_delay_$delay_buffers
+      puts [format "cts: %s net of %s has %d port registers up to %.1f ps early, given a delay buffer" $clock \
+        [$leaf getName] [llength $pins] $early]
+    } else {
+      tree_insert_buffer [tree_clock_input $leaf] $delay_master clkbuf_delay_$delay_buffers
+      puts [format "cts: %s leaf %s has port registers %.1f ps early" $clock [$leaf getName] $early]
+    }
     incr delay_buffers
     incr delayed_leaves
   }
@@ -279,28 +301,31 @@ proc slow_clock_drivers {} {
 # Upsize each clock buffer that drives a pin over CLOCK_LEAF_SLEW at the slow corner
 # The builder sized run 020's leaves so that u_frame.egress_q[0] saw 85 ps at SS after the tree, and sign-off
 # allows 60 ps at typical.
-for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set drivers [slow_clock_drivers]
-  set upsized 0
-  foreach driver $drivers {
-    set inst [$driver getInst]
-    if { ![regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] match size flavour] } {
-      continue
+proc upsize_slow_clock_drivers {} {
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set drivers [slow_clock_drivers]
+    set upsized 0
+    foreach driver $drivers {
+      set inst [$driver getInst]
+      if { ![regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] match size flavour] } {
+        continue
+      }
+      set next [expr {[lsearch $::env(CLOCK_LEAF_SIZES) $size] + 1}]
+      if { $next == 0 || $next >= [llength $::env(CLOCK_LEAF_SIZES)] } {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_LEAF_SIZES) $next]_$flavour]
+      incr upsized
     }
-    set next [expr {[lsearch $::env(CLOCK_LEAF_SIZES) $size] + 1}]
-    if { $next == 0 || $next >= [llength $::env(CLOCK_LEAF_SIZES)] } {
-      continue
+    puts "cts: pass $pass, [llength $drivers] clock drivers over [set ::env(CLOCK_LEAF_SLEW)] ps, $upsized upsized"
+    if { $upsized == 0 } {
+      break
     }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_LEAF_SIZES) $next]_$flavour]
-    incr upsized
+    detailed_placement
+    estimate_parasitics -placement
   }
-  puts "cts: pass $pass, [llength $drivers] clock drivers over [set ::env(CLOCK_LEAF_SLEW)] ps, $upsized upsized"
-  if { $upsized == 0 } {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
 }
+upsize_slow_clock_drivers
 
 # Split each clock net whose pins still see more than CLOCK_LEAF_SLEW, unless its driver hangs on a clock port
 # Upsizing run 020's leaf of u_frame.egress_q[0] to BUFx24 left 68 ps at its flops, because the wire to eight flops
@@ -312,9 +337,13 @@ foreach driver [slow_clock_drivers] {
   }
 }
 puts "cts: $split_leaves clock nets split"
+
+# Upsize again for the copies, which load their driver's input net
+# Run 029 put a BUFx24 copy 108 um from the BUFx8 that fed the split leaf, and its input saw 100.4 ps at SS.
 if { $split_leaves > 0 } {
   detailed_placement
   estimate_parasitics -placement
+  upsize_slow_clock_drivers
 }
 
 # Give the register-file inputs of each shared net a buffer of their own, one for each macro
