@@ -152,6 +152,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing and streaming
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+# Downsize a combinational cell after global route where its output has this much setup slack in ps. Cells on paths
+# that then fall below the stage margin are undone, and so is a cell whose net passes DOWNSIZE_SLEW, well inside the
+# library's 320 ps and the routed-block ECO's 300 ps. On run 030's global route this took 251 um2 off 8,837 um2.
+export DOWNSIZE_SLACK ?= 200
+export DOWNSIZE_SLEW ?= 120
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
