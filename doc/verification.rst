@@ -183,7 +183,12 @@ Test plan
        counts per port and their saturation at 255, the CONFIG register.
        A reject count past 255, read exactly at 282 and, after a
        CLEAR_STATUS, at 270, from removes of empty output slots.
-     - reject reasons, parity
+       For each port p, input port p + 1 (modulo 8) then takes every
+       internal slot by feeding each of its input slots to output ports
+       p + 1 and p + 2, and an add from input port p slot 0 to output port p
+       slot 0 must still be placed with no reject and carry its word after a
+       swap.
+     - reject reasons, parity, first fit beyond the provisioning rule
    * - ``ahb``
      - ERROR for every wrong size, unaligned address, write to a read-only or
        unmapped address and read of an unmapped address. IDLE, BUSY, SEQ and

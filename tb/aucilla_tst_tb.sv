@@ -2042,6 +2042,130 @@ module aucilla_tst_tb;
     wait_frames(4);
   endtask
 
+  // First fit past another port's slots
+  // The status run closes with this sequence, whose requests and tables the
+  // bench writes itself. For each port p, input port p + 1 feeds each of its
+  // input slots to output ports p + 1 and p + 2, which is beyond the
+  // provisioning rule but leaves a free slot for every add, so first fit
+  // places add k at internal slot k and fills every internal slot of that
+  // input port. An add from input port p to output port p then finds both of
+  // its own maps empty and must be placed at internal slot 0. A map of port p
+  // that also took the other port's slots would leave it none (reason 2).
+  localparam int BEYOND_RULE_TABLE = 1;
+  localparam int BEYOND_RULE_WATCHDOG_US = 12;
+
+  task automatic fill_next_port(int table_number, int port);
+    logic [31:0] requests [$];
+    int next_port;
+    next_port = (port + 1) % PORTS;
+    for (int index = 0; index < 512; index++)
+      tables[table_number * 512 + index] = 16'd0;
+
+    // Build the adds and the table they lead to
+    requests.push_back(REQUEST_CLEAR);
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int offset = 1; offset <= 2; offset++) begin
+        int out_port;
+        out_port = (port + offset) % PORTS;
+        requests.push_back(request_add(next_port, slot, out_port, slot));
+        tables[table_number * 512 + out_port * 64 + slot] = {3'd0, 1'b1, 1'b0, 3'(next_port), 2'd0, 6'(slot)};
+      end
+    requests.push_back(REQUEST_NOP);
+
+    // Write them two to a beat behind a clear of the reject record
+    $display("bench: core cycle %0d, CLEAR and %0d adds from input port %0d to output ports %0d and %0d", core_cycle,
+             FRAME, next_port, (port + 1) % PORTS, (port + 2) % PORTS);
+    write_pair(REQUEST_CLEAR_STATUS, REQUEST_NOP);
+    for (int index = 0; index < requests.size(); index += 2)
+      write_pair(requests[index], requests[index + 1]);
+    expected_branches = FRAME;
+    wait_requests_done();
+    for (int index = 0; index < PORTS; index++)
+      parity_count[index] = 0;
+  endtask
+
+  task automatic add_own_slot(int table_number, int port);
+    logic [31:0] request;
+    logic [63:0] status;
+    logic [63:0] reject;
+    bit matched;
+    request = request_add(port, 0, port, 0);
+    tables[table_number * 512 + port * 64] = {3'd0, 1'b1, 1'b0, 3'(port), 2'd0, 6'd0};
+
+    // Add the branch and wait until it has been executed
+    write_pair(request, REQUEST_NOP);
+    expected_branches++;
+    drain_bus();
+    poll_status(64'(expected_executed) << 48, 64'hffff_0000_0000_0004, 6000, matched, status);
+    if (!matched) begin
+      fail($sformatf("port %0d: ADD (%0d, 0) to (%0d, 0) never executed: STATUS %s", port, port, port,
+                     status_text(status)));
+      return;
+    end
+
+    // Check that it was placed with no reject
+    read_okay(ADDRESS_REJECT, reject);
+    if (reject !== 64'd0) begin
+      string seen;
+      seen = $sformatf("REJECT count %0d, reason %0d, held %b, first request %h", reject[63:48], reject[34:32],
+                       reject[35], reject[31:0]);
+      fail($sformatf("port %0d: ADD (%0d, 0) to (%0d, 0) behind %0d adds from input port %0d not placed: %s", port,
+                     port, port, FRAME, (port + 1) % PORTS, seen));
+    end
+    if (status[25:16] != 10'(expected_branches))
+      fail($sformatf("port %0d: %0d branches after ADD (%0d, 0) to (%0d, 0), expected %0d", port, status[25:16],
+                     port, port, expected_branches));
+    expected_branches = int'(status[25:16]);
+    $display("bench: core cycle %0d, ADD (%0d, 0) to (%0d, 0) done, REJECT %h", core_cycle, port, port, reject);
+  endtask
+
+  // Check output port p slot 0 in the next egress frame of the new table
+  task automatic check_own_slot(int table_number, int port);
+    longint frame;
+    int index;
+    logic [63:0] data;
+    frame = egress_frame + 1 > swap_frame ? egress_frame + 1 : swap_frame;
+    index = int'(frame % RING);
+    @(core_sample);
+    while (frame_number < frame || core_cycle < frame_start[index] + EGRESS_DELAY)
+      @(core_sample);
+    if (frame_table[index] != table_number || frame_ambiguous[index] || !frame_valid[index][port][0]) begin
+      fail($sformatf("port %0d: frame %0d is not a frame of table %0d with a valid word in slot 0", port, frame,
+                     table_number));
+      return;
+    end
+    data = frame_data[index][port][0];
+    if (egr_valid[port] !== 1'b1 || egr_data[64 * port +: 64] !== data || egr_parity[port] !== ^data)
+      fail($sformatf("port %0d: frame %0d output slot 0 valid %b data %h parity %b, expected 1 %h %b", port,
+                     frame, egr_valid[port], egr_data[64 * port +: 64], egr_parity[port], data, ^data));
+    else
+      $display("bench: core cycle %0d, output port %0d slot 0 carries input port %0d slot 0 of frame %0d", core_cycle,
+               port, port, frame);
+  endtask
+
+  task automatic run_beyond_rule();
+    logic [63:0] status;
+    $display("bench: core cycle %0d, first fit past another port's slots", core_cycle);
+    traffic_mode = TRAFFIC_FULL;
+    traffic_ports = 8'hff;
+    traffic_percent = 100;
+
+    // Take the counts that the status script left
+    drain_bus();
+    wait_idle_status(status);
+    expected_executed = int'(status[63:48]);
+    expected_branches = int'(status[25:16]);
+    expected_swaps = int'(status[15:8]);
+
+    // Fill the next port, add the own branch and swap, for every port
+    for (int port = 0; port < PORTS; port++) begin
+      fill_next_port(BEYOND_RULE_TABLE + port, port);
+      add_own_slot(BEYOND_RULE_TABLE + port, port);
+      swap_checked(BEYOND_RULE_TABLE + port, 1'b0);
+      check_own_slot(BEYOND_RULE_TABLE + port, port);
+    end
+  endtask
+
   // Main
   initial begin
     logic [63:0] header;
@@ -2179,6 +2303,8 @@ module aucilla_tst_tb;
       watchdog_us += REPLAY_WATCHDOG_US;
     if (test_name == "frame")
       watchdog_us += PHASE_PARITY_WATCHDOG_US;
+    if (test_name == "status")
+      watchdog_us += BEYOND_RULE_WATCHDOG_US;
     $display("bench: run %s, SLOTS %0d, core period %.3f ns, fabric period %.1f ns", test_name, SLOTS,
              core_period, FAB_PERIOD);
 
@@ -2204,6 +2330,8 @@ module aucilla_tst_tb;
       run_replay_phase();
     if (test_name == "frame")
       run_phase_parity();
+    if (test_name == "status")
+      run_beyond_rule();
     drain_frames();
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
