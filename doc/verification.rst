@@ -383,13 +383,13 @@ as in ``mutants.csv``.
    * - ``rtl/tst_path_assign.sv:469``
      - one input port's busy map set by every add, of any input port
      - That port's branches are placed in later internal slots than first fit
-       gives, which no output shows, and its map fills only if its own adds
-       come after those of the other ports, which no bench run does. This is a
-       miss. ``tests/assertions/tst_map_writes.sv``, bound to the
-       path-assignment unit in every RTL bench run, fails all twelve runs on
-       this change (tried by hand). The sign-off's mutant runs simulate a
-       flattened copy of the design in which the bound module has nothing to
-       bind to, so the check still counts it as a survivor.
+       gives, which no output shows while provisioning keeps to its rule. The
+       ``status`` run's check of first fit beyond the rule now fails on this
+       change, and on the same change to any input or output port's map
+       (tried by hand on copies of the RTL without the bound assertion), so
+       a later draw should catch it. ``tests/assertions/tst_map_writes.sv``
+       also fails all twelve runs on it, but the sign-off's mutant runs
+       simulate a flattened copy of the design to which it does not bind.
    * - ``rtl/tst_ingress_port.sv:126`` and ``:125``
      - ingress read enable of port 6 taken in reset, and that of port 1 stuck
        at 1
