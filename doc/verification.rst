@@ -340,8 +340,7 @@ Mutants
 -------
 
 The sign-off's mutant check runs the twelve bench runs against mutated copies
-of the RTL. The register-style change moved the draw. The check on commit
-``023ef09`` (default seed, locked bench of release 1.1) gave these counts.
+of the RTL. The check on commit ``824f10c`` (default seed) gave these counts.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +350,7 @@ of the RTL. The register-style change moved the draw. The check on commit
      - Needed
      - Release 1.1 (run 024)
    * - All modules
-     - 26 of 30
+     - 28 of 30
      - 26
      - 27 of 30
    * - Control logic
@@ -359,9 +358,9 @@ of the RTL. The register-style change moved the draw. The check on commit
      - 14
      - 16 of 20
 
-The check set seven mutants aside, each of which changes only a RAM's idle
-pins, unused reads or the order of words, or scan mode. Each survivor is named
-as in ``mutants.csv``.
+The check set eight mutants aside, each of which changes only a RAM's idle
+pins, unused reads or the order of words, or scan mode, and proved one other
+equivalent. Each survivor is named as in ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -370,27 +369,12 @@ as in ``mutants.csv``.
    * - Place
      - Change
      - Why no output changes, or what would catch it
-   * - ``rtl/tst_conn_mem.sv:160``
-     - ``u_conn_mem.wdata_b[175]`` inverted, bit 7 of lane 5 of the
-       egress-address word
-     - An egress-address lane carries a six-bit output slot. The datapath and
-       the remove search read only those bits, and the replay copies the word
-       whole.
    * - ``rtl/tst_path_assign.sv:371``
      - bit 4 of the constant in the crossbar-select lane of a placed branch
-     - A select lane carries a three-bit input port. Bits 3 to 7 are never
-       read.
-   * - ``rtl/tst_path_assign.sv:469``
-     - one input port's busy map set by every add, of any input port
-     - That port's branches are placed in later internal slots than first fit
-       gives, which no output shows while provisioning keeps to its rule. The
-       ``status`` run's check of first fit beyond the rule now fails on this
-       change, and on the same change to any input or output port's map
-       (tried by hand on copies of the RTL without the bound assertion), so
-       a later draw should catch it. ``tests/assertions/tst_map_writes.sv``
-       also fails all twelve runs on it, but the sign-off's mutant runs
-       simulate a flattened copy of the design to which it does not bind.
-   * - ``rtl/tst_ingress_port.sv:126`` and ``:125``
+     - A select lane carries a three-bit input port. The crossbar and the
+       remove search read only bits 0 to 2, and the replay copies the word
+       whole, so bits 3 to 7 are never read.
+   * - ``rtl/tst_ingress_port.sv:129`` and ``:128``
      - ingress read enable of port 6 taken in reset, and that of port 1 stuck
        at 1
      - An output port is enabled in an internal slot only together with the
@@ -401,14 +385,20 @@ as in ``mutants.csv``.
      - The write in reset lands in internal slot 0 of a page whose
        configuration the reset empties. A later add there rewrites its own
        lanes, and no other lane of that slot is enabled.
-   * - ``rtl/tst_frame_timer.sv:121``
+   * - ``rtl/tst_frame_timer.sv:123``
      - the read-side drain loaded with six frames instead of four
      - The read side stays open two frames longer with nothing active, so it
        sends invalid words, as the closed egress ports do.
 
-Both draws meet their bars, the full draw with no mutant to spare. The
-survivors other than the busy-map one would need a proof of no effect rather
-than a better test, and the check stops each proof after about a minute.
+The earlier draw on commit ``023ef09`` also left a change that set one input
+port's busy map on every add, of any input port. Within the provisioning rule
+that only moves the port's branches to later internal slots. The ``status``
+run's check of first fit beyond the rule now fails on it, and on the same
+change to any input or output port's map (tried by hand on copies of the RTL
+without the bound assertion ``tests/assertions/tst_map_writes.sv``, which the
+sign-off's flattened mutant copies cannot bind), and this draw caught it.
+Every survivor above would need a proof of no effect rather than a better
+test, and the check stops each proof after about a minute.
 
 Planted faults
 --------------
