@@ -114,7 +114,8 @@ proc sharpen_clock_leaves { limit_ps } {
     }
   }
 
-  # Take each driver's instance from the timer, because a gate's name holds escaped brackets
+  # Take each driver's instance from the timer, and write the database's name into the plan, because a gate's
+  # name holds brackets that the database escapes and the timer does not
   set swaps [dict create]
   dict for {name slew} $drivers {
     set inst [dict get $driver_insts $name]
@@ -124,7 +125,7 @@ proc sharpen_clock_leaves { limit_ps } {
       continue
     }
     $inst swapMaster [$db findMaster $twin_name]
-    dict set swaps $name $twin_name
+    dict set swaps [$inst getName] $twin_name
     puts [format "eco: clock driver %s %s to %s, worst pin slew %.1f ps" $name $master $twin_name $slew]
   }
   return $swaps
