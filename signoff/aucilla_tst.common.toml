@@ -70,8 +70,8 @@ reason = "reset and link-reset levels, each held for many cycles of the receivin
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_req_fifo.write_gray_q", "u_req_fifo.read_gray_q", "u_req_fifo.write_pointer_q[3]", "u_req_fifo.read_pointer_q[3]"]
-reason = "Gray-coded request FIFO pointers, one bit changing at a time, through two-flop synchronizers. Synthesis merges each Gray pointer's top bit with the equal top bit of its binary count and keeps one of the two names: the Gray one in release 1.1, the binary one in release 2.0."
+from = ["u_req_fifo.write_*_q[3]", "u_req_fifo.read_*_q[3]", "u_req_fifo.write_gray_q", "u_req_fifo.read_gray_q"]
+reason = "Gray-coded request FIFO pointers, one bit changing at a time, through two-flop synchronizers. Synthesis merges each Gray pointer's top bit with the equal top bit of its binary count and keeps either name (the Gray one in release 1.1, the binary one in run 028, the Gray write and binary read pointer in run 030), so the top bits are named by pattern ahead of the Gray pointers."
 
 [[crossing]]
 scheme = "synchroniser"
