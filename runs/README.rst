@@ -268,6 +268,17 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations
      - 15,724 with macros and taps at global route, 50%
+   * - `030 <030_downsized_mend.rst>`_
+     - ``9576269``'s mended RTL; tree edits on mixed nets (``b4a7bfa``), area recovery after global route
+       (``4510637``)
+     - sign-off, SIGNOFF FAIL on data and clock-pin slew after an ECO without its split, and a crossing name
+       (since listed); hold, port skew and recovery targets met
+     - -46.4 placed, +67.1 at global route, +10.6 at sign-off
+     - 0
+     - +9.1 at global route, +2.5 at FF at sign-off
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 8,585.9 cells and 6,661 macros, 49.3%; 8,837.2 at global route before the area recovery
    * - `027 <027_flat_gates.rst>`_
      - ``2480546``, part and port-map gates beside their port and map gates, no dummy loads
      - global route; trial F of the tree on its placement

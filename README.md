@@ -13,9 +13,9 @@ together. The block is one flat level, `aucilla_tst`, with 22 macros and about
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of run 028, release 2.0's first routed block:
-the ingress wall on the west, the egress wall on the east, each with its port
-logic in the channel between two columns of register files, the
+The picture shows the routed block of run 030, the mended RTL's first routed
+block: the ingress wall on the west, the egress wall on the east, each with its
+port logic in the channel between two columns of register files, the
 connection-memory pairs at the foot of the walls and in the centre, and path
 assignment in the middle and the south.
 
@@ -24,35 +24,32 @@ assignment in the middle and the south.
 Release 1.1 is the signed-off release, and the one in the chip. Release 2.0,
 which recovers standard-cell area and power with the same ports, pin edges,
 pin order and function, is in progress on `main` and is not signed off. At
-`main` the repository holds one design, release 2.0's RTL, and release 1.1's
-bench with two added checks for phase changes of `ing_sof`. `make signoff`
-takes that RTL through the whole flow from synthesis.
+`main` the repository holds one design, release 2.0's RTL with the mend of two
+faults at a phase change of `ing_sof` (commit `9576269`), and release 1.1's
+bench with added checks for phase changes and for first fit beyond the
+provisioning rule. `make signoff` takes that RTL through the whole flow from
+synthesis.
 
-The RTL at `main` mends two faults at a phase change of `ing_sof`, from
-commit `9576269`: the replay after a swap now copies every changed slot when
-the phase moves during it, and slot 0 of a frame begun by a phase change is
-now written and its parity checked. The bench's `swap` and `frame` runs
-check both, and both checks fail on the RTL before the mend. Run 028's block
-and every release 2.0 figure below are of the RTL before the mend. Run 029
-(`runs/029_phase_change_mend.rst`) routed the mended RTL with no router
-violation and stopped in the routed-block ECO, whose fault is mended in
-commit `2707699`, so the mended RTL has no sign-off yet.
+Run 030 (`runs/030_downsized_mend.rst`) built the mended RTL from an empty
+build and signed it off at commit `7ea14d7`. The flow now downsizes cells with
+200 ps of setup to spare after global route, which took the standard cells from
+8,837 to 8,586 um2, and the tree stage delays only the early port registers of
+a net that also drives tree buffers. Its sign-off ended SIGNOFF FAIL with 24
+checks passed. Hold (+2.5 ps at FF) and port skew (18.6 ps at SS), the misses
+of run 028, pass, and so do the three recovery targets. It failed on:
 
-Run 028 (`runs/028_release_2_0_routed.rst`) is release 2.0's first routed
-block, built from commit `8527104`. Its sign-off, without `--release`, met the
-three recovery targets (8,755.4 um2 of standard cells against 8,800, 13.021 mW
-of standard-cell power against 17.0, and a die of 32,155 um2 against 32,200)
-and ended SIGNOFF FAIL on three checks: hold at ten input-port paths (-11.5 ps
-at FF), the skew of three port registers at SS (52.0 ps against 45.5 ps), both
-rooted in the tree stage and the routed-block ECO, and two crossings whose
-names synthesis changed, which the configuration now lists. The first two
-stand in `signoff/pending`, keyed by the failing items. The release run is
-still to be made from a clean checkout, placed against the tree latencies of
-run 028's routed tree and with the stage margins that run 028 set again. Since
-run 028 the tree stage starts and ends each scan chain at the flops nearest
-the clock's mean arrival, and the routed-block ECO times the port budgets
-against the routed tree's mean, as sign-off does. Neither is judged by a
-sign-off yet.
+- 38 data pins over 320 ps of slew, because the routed-block ECO's net splits
+  and reroute did not run. Its routing process stopped on a clock driver's
+  unescaped name in the swap plan (mended in `7ea14d7`), and a reroute resumed
+  from the routed database stopped with DRT-1231, so the sign-off judged the
+  routed block with the swaps alone.
+- one clock pin at 72.1 ps against 60 ps at TT, on a leaf whose routed wire
+  made it slower than the tree stage's estimate.
+- a crossing name that synthesis changed, which the crossing list now matches
+  by pattern (checked on run 030's netlist).
+
+The slews stand in `signoff/pending`. Since `7ea14d7` a `make signoff` runs
+the whole ECO in the route stage's own process, which is still to be run.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -60,6 +57,7 @@ sign-off yet.
 | 1.1 | `effad7a` | run 024, `make signoff SIGNOFF_ARGS=--release THREADS=14 CPU_SET=0-13` in a clean clone whose build started empty (see below) | **SIGNOFF PASS** (32 passed, none pending), every own check passed, `make signoff` exit 0 |
 | 1.1, repeated | `01bd68b` (documents only since `effad7a`) | run 025, the same command as one invocation in a clean clone of `01bd68b` with an empty build | **SIGNOFF PASS** (32 passed, none pending), every own check passed, exit 0, every view and figure identical to run 024's |
 | 2.0, first routed block | `8527104` | run 028, `make signoff THREADS=14 CPU_SET=0-13 SIGNOFF_ARGS=--record` in a clone, from run 027's placement | **SIGNOFF FAIL** (24 passed; crossings, slack, clocks and goals failed, `rebuilt` open), not a release |
+| 2.0 with the phase-change mend | `7ea14d7` (flow to detailed route of `4510637`) | run 030, `make signoff THREADS=12 CPU_SET=0-11 SIGNOFF_ARGS=--record` in a clean clone with an empty build; ECO swaps applied outside the flow | **SIGNOFF FAIL** (24 passed; crossings, slack, clocks and electrical failed, `rebuilt` open), not a release |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: check out the
 commit, link `build/` to an empty folder, and run the command in the table.
@@ -69,42 +67,42 @@ Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
 outputs from registers (`doc/releases.rst`). Run 025 made it in one `make
 signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build, in
 4 h 31 min. The figures below come from run 024 at commit `effad7a` for
-release 1.1 and from run 028 at commit `8527104` for release 2.0.
-`runs/signoff.csv` is run 028's record, and the hand-off views in `handoff/`
+release 1.1 and from run 030 at commit `7ea14d7` for release 2.0.
+`runs/signoff.csv` is run 030's record, and the hand-off views in `handoff/`
 are still release 1.1's.
 
-| Target | Specification | Release 1.1 (run 024) | Release 2.0 so far (run 028) | Check |
+| Target | Specification | Release 1.1 (run 024) | Release 2.0 so far (run 030) | Check |
 |---|---|---|---|---|
-| Standard-cell area | at most 8,800 um2 (release 2.0) | 9,270.6 um2 | 8,755.4 um2 | sign-off `goals` |
-| Standard-cell power | at most 17.0 mW at TT on the workload (release 2.0) | 18.862 mW | 13.021 mW (clock 3.953, registers 4.128, logic 4.940) | sign-off `goals`, `runs/power/` |
-| Die | at most 32,200 um2 (release 2.0), 1.4 to 1, 50% | 154 x 216 um (33,264 um2), 49.8% routed | 151.902 x 211.68 um (32,155 um2, 1.394 to 1), 49.9% routed, within 0.17% of the 50% rectangle | sign-off `goals`, `make outline` |
-| Clock | 909 ps at SS, 0.63 V, 100 C | setup +18.1 ps at SS, +199.9 at TT, +250.7 at FF | setup +20.6 ps at SS, +207.9 at TT, +253.4 at FF | sign-off `slack` |
-| Hold, uncertainty 8 ps | no violation, also at FF | +12.8 ps at SS, +19.6 at TT, +9.3 at FF, both modes | **-13.6 ps at SS, -10.3 at TT, -11.5 at FF**, 4 to 10 endpoints, every listed one from an input port, both modes | sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.2 ps at SS, 20.8 at TT, 15.7 at FF (core_clk) | **52.0 ps at SS**, 39.7 at TT, 32.1 at FF (core_clk), 3 registers over | sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 47.5 ps | 47.2 ps | sign-off `clocks` |
-| Data slew | 320 ps | none over (297.4 ps at SS, 301.4 at FF) | none over (298.7 ps at SS, 281.4 at FF) | sign-off `electrical` |
+| Standard-cell area | at most 8,800 um2 (release 2.0) | 9,270.6 um2 | 8,585.9 um2 | sign-off `goals` |
+| Standard-cell power | at most 17.0 mW at TT on the workload (release 2.0) | 18.862 mW | 12.887 mW (clock 3.986, registers 4.077, logic 4.824) | sign-off `goals`, `runs/power/` |
+| Die | at most 32,200 um2 (release 2.0), 1.4 to 1, 50% | 154 x 216 um (33,264 um2), 49.8% routed | 151.902 x 211.68 um (32,155 um2, 1.394 to 1), 49.3% routed, outline check passes | sign-off `goals`, `make outline` |
+| Clock | 909 ps at SS, 0.63 V, 100 C | setup +18.1 ps at SS, +199.9 at TT, +250.7 at FF | setup +10.6 ps at SS, +194.9 at TT, +244.6 at FF | sign-off `slack` |
+| Hold, uncertainty 8 ps | no violation, also at FF | +12.8 ps at SS, +19.6 at TT, +9.3 at FF, both modes | +15.9 ps at SS, +12.7 at TT, +2.5 at FF, both modes | sign-off `slack` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.2 ps at SS, 20.8 at TT, 15.7 at FF (core_clk) | 18.6 ps at SS, 15.6 at TT, 13.6 at FF (core_clk) | sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 47.5 ps | **72.1 ps**, one of 10,647 pins | sign-off `clocks` |
+| Data slew | 320 ps | none over (297.4 ps at SS, 301.4 at FF) | **38 pins over at SS (343.4 ps), 31 at FF (366.5 ps)**, the nets that the ECO's split would take | sign-off `electrical` |
 | Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | 0 router violations, 0 rule errors, opens or shorts | sign-off `routing` |
 | IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | 1.541% on VSS, 1.363% on VDD | sign-off `ir` |
 | DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS, no open or short | the same | sign-off `drc`, `lvs` |
-| Power | | 164.5 mW at TT on the workload, 145.7 mW macro estimates | 158.8 mW, 145.8 mW macro estimates | sign-off `power` |
-| Power at each corner | | | standard cells 11.167 mW at SS, 13.021 at TT, 17.002 at FF; block 157.0, 158.8 and 162.8 mW | `make corner-power` |
-| Idle power | at most 15% of full load, standard cells | 1.959 mW against 18.862 mW, 10.39% | **2.622 mW against 13.021 mW, 20.1%** | `make idle-power` |
+| Power | | 164.5 mW at TT on the workload, 145.7 mW macro estimates | 158.7 mW, 145.8 mW macro estimates | sign-off `power` |
+| Power at each corner | | | standard cells 11.046 mW at SS, 12.887 at TT, 16.822 at FF; block 156.8, 158.7 and 162.6 mW | `make corner-power` |
+| Idle power | at most 15% of full load, standard cells | 1.959 mW against 18.862 mW, 10.39% | **2.652 mW against 12.887 mW, 20.58%** | `make idle-power` |
 | Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | 281.6 Gb/s, occupancy 100% | bench `test=workload` |
 | Latency, pin to pin | at most 395 cycles | 387 cycles | 387 cycles | bench `test=workload` |
 | Full reprovisioning | at most 1,100 cycles | 1,053 cycles | 1,053 cycles | bench `test=workload` |
-| Size | about 48,000 cells planned | 65,186 synthesized, 66,054 placed and routed | 63,091 synthesized, 61,219 placed and routed | sign-off `size`, `placement` |
-| SLVT share | at most 32% of instances | 5.05% | 5.37% | `make slvt` |
-| Scan | 16 chains, no clock mixing | 16 chains flush on the final netlist | 16 chains (706 or 707 flip-flops on core_clk) flush on the final netlist | `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.34% over 160 ps, tree 0.71% over 60 ps, global route 0.00% over 65 ps | **placement 1.45% over 160 ps, tree 1.16% over 60 ps**, global route 0.12% over 65 ps; set again to 180 and 73 ps by their rule | `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | within 3.1% in C and 0.2% in R | **M2 +6.1% and M7 +10.4% in C** on 34 and 85 nets; other layers within 2.1% in C, all within 0.1% in R | `make rc-correlation` |
+| Size | about 48,000 cells planned | 65,186 synthesized, 66,054 placed and routed | 63,315 synthesized, 61,987 placed and routed | sign-off `size`, `placement` |
+| SLVT share | at most 32% of instances | 5.05% | 4.93% | `make slvt` |
+| Scan | 16 chains, no clock mixing | 16 chains flush on the final netlist | 16 chains flush on the final netlist | `make scan-shift` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.34% over 160 ps, tree 0.71% over 60 ps, global route 0.00% over 65 ps | **placement 2.04% over 180 ps**, tree 0.37% over 73 ps, global route 0.03% over 65 ps | `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | within 3.1% in C and 0.2% in R | **M2 -6.6% and M7 +11.0% in C** on 74 and 94 nets; other layers within 4.8% in C, all within 0.2% in R | `make rc-correlation` |
 | Four-state reset simulation | no unknown output or reset register where defined | pass | pass, with every reset-keeping register | `make four-state` |
 | Bench, gate level | passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Equivalence | final equals synthesized, and matches the RTL | both pass | both pass | sign-off `equiv`, `rtl` |
-| Bench | passes on the RTL | 12 runs pass (16 of 16 items) | 12 runs pass (16 of 16 items), release 1.1's bench | sign-off `bench` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 | sign-off `mutants` |
-| Planted faults | each review hazard caught | 7 of 7 | 9 of 9, with the two faults of the part and entry gates | sign-off `faults` |
-| Hand-off views | read back against the design | pass (worst ingress setup 319.5 of 499 ps) | pass (worst ingress setup 304.9 of 499 ps), no input-to-output arc; views not committed, since the release run must repeat them | `make handoff`, sign-off `rebuilt` |
+| Bench | passes on the RTL | 12 runs pass (16 of 16 items) | 12 runs pass (16 of 16 items), with the added checks | sign-off `bench` |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.6% branches | sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
+| Planted faults | each review hazard caught | 7 of 7 | 9 of 9 | sign-off `faults` |
+| Hand-off views | read back against the design | pass (worst ingress setup 319.5 of 499 ps) | pass (worst ingress setup 327.3 of 499 ps), no input-to-output arc; views not committed, since the release run must repeat them | `make handoff`, sign-off `rebuilt` |
 | Protocol models | run clean | not run again, because the protocol did not change | not run again, because the protocol did not change | `make model` |
 
 ## What is closed and open
@@ -143,14 +141,21 @@ placement and tree stage margins set again by their rule, power at each
 corner (`make corner-power`), and release notes and integration notes for the
 new outline, pins and power. Runs 026 and 027 were its first passes.
 
+Release 2.0 since run 028: the mend of the two phase-change faults with their
+bench checks, a check of first fit beyond the provisioning rule that catches
+the busy-map mutant, scan chains that start and end at the flops nearest the
+clock's mean arrival, the tree edits' delay of early port registers on mixed
+nets, the area recovery after global route, and the routed-block ECO timed
+against the routed tree's mean. Run 030 is their first sign-off.
+
 Open at `main`: release 2.0 is not signed off, and release 1.1 stays the
-signed-off release. Run 028 fails hold at ten input-port paths and the skew of
-three port registers (both in `signoff/pending` with their causes), and its
-idle power (20.1% of the smaller full load against 15%), its RC correlation on
-M2 and M7 and its stage margins stand there as own-check rows. The `rebuilt` comparison stays open until the views of the run that the
-release repeats are committed. The layout and sign-off of the mended RTL,
-the release run from a clean checkout, the views in `handoff/` and the
-README's release row for 2.0 are still to be made.
+signed-off release. Run 030's data and clock-pin slews stand in
+`signoff/pending` with their causes, and its idle power, its RC correlation on
+M2 and M7 and its placement stage margin stand there as own-check rows. The
+`rebuilt` comparison stays open until the views of the run that the release
+repeats are committed. A `make signoff` at `main`, with the whole
+routed-block ECO in one process, the release run from a clean checkout, the
+views in `handoff/` and the README's release row for 2.0 are still to be made.
 
 These limits remain, each written down where it is measured:
 
@@ -158,17 +163,19 @@ These limits remain, each written down where it is measured:
   and 1.1), 19.8% of the period, against an aim of 10%. Its 99th-percentile
   loss was 169.3 ps in run 028 and 145.6 ps in run 024
   (`runs/stage_margins.rst`).
-- The route stage of run 028 took 4 h 05 min on fourteen threads (detailed
-  route 2 h 39 min, then the routed-block ECO, whose second route of 19 split
-  nets took about an hour), against 2 h 29 min in run 024, so a release run
-  now takes about six hours.
-- Run 029's detailed route of the mended RTL took 1 h 24 min on fourteen
-  threads but peaked at 45.7 GB of the machine's 48 GB.
-- The clock tree report reads 63.2 ps of slew at SS at one register-file clock
-  buffer (`macro_clkbuf_1/Y`). The sign-off limit of 60 ps applies at TT,
-  where the routed block reads 47.5 ps, and the SDC sets no clock-path
-  transition limit. The ECO left the tree as it was.
-- Three mutants of the full draw and four of the control draw survive, among
+- Run 030's detailed route took 1 h 21 min on twelve threads with a peak of
+  27.8 GB. Run 029's took 1 h 24 min on fourteen threads but peaked at 45.7 GB
+  of the machine's 48 GB, so the route stage runs on twelve. Run 028's route
+  stage took 4 h 05 min with its ECO's second route.
+- The clock tree report, which reads every pin of the clock nets, gives
+  86.6 ps at SS at the input of a split copy (`clkbuf_split_0/A`) in run
+  030's tree stage. The sign-off limit of 60 ps applies at TT at register
+  clock pins, and the SDC sets no clock-path transition limit.
+- The tree stage's port-register window finds port registers with `scan_en`
+  free, so it also delays leaves of scan flops that sign-off does not count
+  as port registers, among them 128 leaves of the active enable maps
+  (run 030's record).
+- Two mutants of the full draw and three of the control draw survive, among
   them the ingress read enable stuck at 1 and the read-side drain of six
   frames. The verification document gives for each why no output that the
   interface defines can change, and none has a proof of that.
@@ -218,7 +225,10 @@ and the own checks 16 min. Run 025 made the whole of `make signoff` in one
 invocation in 4 h 31 min on the same fourteen threads, with 30.0 GB at its
 peak.
 Run 028 took 4 h 05 min for the route stage alone on the same fourteen
-threads, with 30.5 GB at its peak, and its sign-off 27 min.
+threads, with 30.5 GB at its peak, and its sign-off 27 min. In run 030, on
+twelve threads, synthesis to placement took 16 min, the tree 8 min, global
+route with the area recovery 9 min, detailed route 1 h 21 min, fill and the
+GDS 2 min, the views 10 min, and the sign-off 18 min.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
