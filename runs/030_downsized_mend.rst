@@ -163,6 +163,10 @@ Open
 - The port-register window of the tree stage finds port registers with ``scan_en`` free, because the flow's copy
   of the SDC leaves scan shift timed. Every scan flop is then a port register, so 128 leaves of the active enable
   maps, which the alignment puts 55 ps early on purpose, were given delay buffers. Sign-off holds ``scan_en`` at 0
-  and counts 1,083 port registers. This was found by reading the log after the run, and the flow is not changed
-  yet.
+  and counts 1,083 port registers. A trial of the tree stage on run 030's placement, with ``scan_en`` held at 0
+  for that search, delayed 2 leaves instead of 144 and left 1,384 clock cells against 1,524 and 8,797.3 um2 of
+  standard cells against 8,808.9 um2, with 1,951 hold cells against 1,939 and setup at +73.4 ps. But the clock's
+  mean moved 4.9 ps earlier, and the scan_out flop of chain 6 then sat 33.1 ps after it at SS (16.0 ps in run
+  030), against the report's 30 ps and sign-off's 45.5 ps. The flow is not changed, because that trial was not
+  routed.
 - The placement margin, RC correlation on M2 and M7 and the idle power stay open in ``signoff/pending``.
