@@ -162,10 +162,11 @@ These limits remain, each written down where it is measured:
 - The placement stage margin is 180 ps since run 028 (160 ps in releases 1.0
   and 1.1), 19.8% of the period, against an aim of 10%. Its 99th-percentile
   loss was 169.3 ps in run 028 and 145.6 ps in run 024
-  (`runs/stage_margins.rst`).
+  (`runs/stage_margins.rst`), and run 030 lost more than 180 ps at 2.04% of
+  its endpoints, most of them scan inputs that the tree stage links again.
 - Run 030's detailed route took 1 h 21 min on twelve threads with a peak of
   27.8 GB. Run 029's took 1 h 24 min on fourteen threads but peaked at 45.7 GB
-  of the machine's 48 GB, so the route stage runs on twelve. Run 028's route
+  of the machine's 48 GB, so run 030 ran the flow on twelve. Run 028's route
   stage took 4 h 05 min with its ECO's second route.
 - The clock tree report, which reads every pin of the clock nets, gives
   86.6 ps at SS at the input of a split copy (`clkbuf_split_0/A`) in run
