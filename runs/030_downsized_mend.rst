@@ -111,8 +111,9 @@ the planted faults pass.
 
 Of the project's own checks, the scan shift simulation, the four-state simulation, the SLVT share (4.93%) and the
 outline pass. The stage margins fail at placement (2.04% of the endpoints lose more than 180 ps, the worst at
-``u_req_fifo.entry_q[199]/SI``, a scan input that the tree stage links again), and pass at the tree (0.37% over
-73 ps) and at global route (0.03% over 65 ps). RC correlation fails on M2 (-6.6% in capacitance on 74 nets) and M7
+``u_req_fifo.entry_q[199]/SI``, a scan input that the tree stage links again, and 429 of the 486 at the ingress
+input registers ``data_q``, whose hold cells for the input budget come after placement), and pass at the tree
+(0.37% over 73 ps) and at global route (0.03% over 65 ps). RC correlation fails on M2 (-6.6% in capacitance on 74 nets) and M7
 (+11.0% on 94 nets) as in run 028. Idle power fails at 2.652 mW, 20.58% of the
 12.887 mW full load (run 028: 20.1%), with 175 of 179 gates stopped. Power at each corner: 11.046 mW of standard
 cells at SS, 12.887 mW at TT and 16.822 mW at FF.

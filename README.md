@@ -163,7 +163,8 @@ These limits remain, each written down where it is measured:
   and 1.1), 19.8% of the period, against an aim of 10%. Its 99th-percentile
   loss was 169.3 ps in run 028 and 145.6 ps in run 024
   (`runs/stage_margins.rst`), and run 030 lost more than 180 ps at 2.04% of
-  its endpoints, most of them scan inputs that the tree stage links again.
+  its endpoints, 429 of the 486 at the ingress input registers
+  (`data_q`), whose hold cells for the input budget come after placement.
 - Run 030's detailed route took 1 h 21 min on twelve threads with a peak of
   27.8 GB. Run 029's took 1 h 24 min on fourteen threads but peaked at 45.7 GB
   of the machine's 48 GB, so run 030 ran the flow on twelve. Run 028's route
