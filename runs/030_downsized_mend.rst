@@ -76,8 +76,20 @@ The ECO was resumed from the routed database, written before the plan, in a new 
 
 This is run 023's failure of a detailed route on a database read from disk. The route stage was not run again,
 because it takes about two hours with its ECO. The block that went to sign-off is the routed database with the
-13 swaps applied and the 16 nets left unsplit (``5_2_route.odb`` written by a script outside the flow). A
-``make signoff`` at ``7ea14d7`` runs the whole ECO in the route stage's own process.
+13 swaps applied and the 16 nets left unsplit. A script outside the flow, run with ``make -f flow/flow.mk
+orfs-run`` on the three corners, wrote ``5_2_route.odb`` from the routed database in this way, and ``make signoff``
+then went on from fill:
+
+.. code-block:: tcl
+
+   load_design 5_2_route_detailed.odb 5_1_grt.sdc
+   proc swap_cell { name master } {
+     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+   }
+   source $::env(RESULTS_DIR)/5_2_route_swaps.tcl
+   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+A ``make signoff`` at ``7ea14d7`` runs the whole ECO in the route stage's own process.
 
 Sign-off
 --------
