@@ -172,7 +172,10 @@ Open
 
 - The route stage with its whole ECO in one process, which ``make signoff`` at ``7ea14d7`` runs. It splits the
   slow data nets, and the sign-off of that block is still to be made.
-- The clock leaf at 72.1 ps needs a fix at the tree stage or an ECO that may resize a clock buffer.
+- The clock leaf at 72.1 ps needs a fix at the tree stage or an ECO that may resize a clock buffer. Its pin
+  (``output_busy_q[68]/CLK``) read 41.6 ps at SS on the tree stage's placement estimate and 77.0 ps on the routed
+  block, and 13 register clock pins read over 50 ps at SS after routing against none at the tree stage. An
+  upsizing of the clock drivers on global-route parasitics, before the detailed route, would see such a leaf.
 - The port-register window of the tree stage finds port registers with ``scan_en`` free, because the flow's copy
   of the SDC leaves scan shift timed. Every scan flop is then a port register, so 128 leaves of the active enable
   maps, which the alignment puts 55 ps early on purpose, were given delay buffers. Sign-off holds ``scan_en`` at 0
