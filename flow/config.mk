@@ -102,6 +102,10 @@ export CLOCK_LEAF_DISTANCE ?= 10
 # tree, then split its net. Run 020's tree gave 85.1 ps, and sign-off read 61.3 ps at TT against 60 ps.
 export CLOCK_LEAF_SLEW ?= 55
 export CLOCK_LEAF_SIZES ?= BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
+# After global route, mend a clock net whose register or macro clock pin sees more than this slew at SS on global-route
+# parasitics. Sign-off allows 60 ps at typical, which run 030 read as 79.4 ps at SS, and global route read that
+# leaf 2 ps below its routed slew.
+export CLOCK_ROUTE_SLEW ?= 60
 # Align a clock group whose mean arrival at SS is farther than this from its clock's mean, by one delay buffer
 # ahead of its gate a pass. Half a delay buffer's 26 ps, so that each step brings the group nearer.
 export CLOCK_GROUP_WINDOW ?= 13
