@@ -199,8 +199,8 @@ SWAP
     Once the swap has taken effect, ``armed`` falls and the block copies the
     changes into the new standby configuration during one frame
     (``STATUS.replay``). An ``ing_sof`` at a new phase during the copy
-    starts it again, so it then ends ``N + 4`` cycles after the last such
-    ``ing_sof``. While a swap is armed or replaying, no later request
+    may start it again, so it then ends at most ``N + 5`` cycles after the
+    last such ``ing_sof``. While a swap is armed or replaying, no later request
     of any kind is executed; it waits in order. A CLEAR that follows ends the
     replay at once (a new configuration is being built, so nothing has to be
     copied).

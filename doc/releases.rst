@@ -13,7 +13,8 @@ changed and the idle-power limit, so the release run is still to be made. Releas
 below are run 028's.
 
 Release 2.0 also mends two faults at a phase change of ``ing_sof``. The replay after a swap now copies every
-changed slot when the phase moves during it, and then ends ``N + 4`` cycles after the last such ``ing_sof``. Slot
+changed slot when the phase moves during it. An ``ing_sof`` at a new phase during the copy may start it again, so
+it then ends at most ``N + 5`` cycles after the last such ``ing_sof``. Slot
 0 of a frame begun by a phase change is now written, and its parity is checked. Run 028's block is of the RTL
 before the mend, and the mended RTL has not been signed off yet.
 
