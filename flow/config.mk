@@ -73,6 +73,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/pre_resize.tcl
 # Run 009's routed wires left one net 12% over the 320 ps slew limit that estimates had met, so repair overfixes by 20%.
 export SLEW_MARGIN = 20
+# After global route, repair aims this far below the limit. Routed wires took run 030's worst data nets up to 37%
+# above their global-route slews. On run 030's database, 35% repaired 167 nets for 28.8 um2 and left its 16 slowest
+# nets at 176 ps or less, where 30% left four of them at 210 to 224 ps.
+export ROUTE_SLEW_MARGIN ?= 35
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Scan chains by clock
