@@ -279,6 +279,17 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
      - 0
      - 0 router violations, drc and lvs pass
      - 8,585.9 cells and 6,661 macros, 49.3%; 8,837.2 at global route before the area recovery
+   * - `031 <031_route_stage_repairs.rst>`_
+     - ``9576269``'s mended RTL; slew repair 35% below the limit and clock-sink mend after global route
+       (``0b2822f`` to ``23b62c8``)
+     - sign-off, SIGNOFF OPEN with only ``rebuilt`` open; data and clock-pin slews, hold, port skew and recovery
+       targets met
+     - -46.4 placed, +67.8 at global route, +16.1 at sign-off
+     - 0
+     - +9.0 at global route, +2.9 at FF at sign-off
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 8,597.5 cells and 6,661 macros, 49.4%; 8,884.0 at global route before the area recovery
    * - `027 <027_flat_gates.rst>`_
      - ``2480546``, part and port-map gates beside their port and map gates, no dummy loads
      - global route; trial F of the tree on its placement
@@ -301,7 +312,7 @@ DRC is the router's count at its end and, where a sign-off ran, the sign-off's c
 A worst slack in parentheses is positive. Hold is repaired after clock tree synthesis, so the placed figure only
 shows how much repair the fast corner will need.
 
-``images/routed.png`` is the routing picture that the flow's final report writes for run 028, reduced by
+``images/routed.png`` is the routing picture that the flow's final report writes for run 031, reduced by
 ``make -f flow/flow.mk image-routed`` (ImageMagick's ``convert``). The placement picture of run 007 is ``images/placed.png``. Flip-flops and wrapper cells are coloured by
 unit (ingress ports blue, egress ports green, crossbar orange, path assignment purple, connection memory cyan,
 frame timing, AHB slave and clock crossing brown), and gates that synthesis renamed are grey.

@@ -1,20 +1,10 @@
 RC correlation
 ==============
 
-Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 028, release 2.0's
-first routed block, and copied here. The values set before routing are those that ``flow/tech/make_platform.py``
-writes, pooled from runs 017 and 018 for M3 to M6 and from runs 017, 018, 020 and 021 for M2 and M7 (commit
-``bae2eb9``), as in releases 1.0 and 1.1. M2 and M7 fail: their nets read 6.1% and 10.4% more capacitance than
-the set values, against 5%. Release 2.0 routes three times release 1.1's M7 length (15,222 against 5,798 um,
-sign-off ``routing``), so more M7 nets run beside each other, where run 024's check had 23 nets on M7 and read
-it 2.5% low (M4 3.1% low). M3 to M6 stay within 2.1%, and every
-layer's resistance within 0.1%.
-Routed block ``build/flow/results/asap7/aucilla_tst/base/6_final.odb``, extracted parasitics ``build/metrics/rc/6_final_rcx.spef``, layer values ``build/flow/platform/asap7/setRC.tcl``.
-Each layer takes the nets that have at least 90% of their wire on it and 10 um of wire in all.
-The estimate is each net's length on every layer times that layer's set_layer_rc value.
-The extracted capacitance is the net's ground and coupling total, without pin capacitance.
-The extracted resistance is the sum of the net's resistors less its vias, each at the cut resistance that the database holds, so it is that of the wire alone.
-A layer passes within 5% in capacitance and 10% in resistance.
+Written by ``make rc-correlation`` (scripts/rc_correlation.py) on the routed block of run 031 and copied here.
+The values set before routing are those that ``flow/tech/make_platform.py`` writes (commit ``bae2eb9``), as in
+releases 1.0 and 1.1. M2, M5 and M7 fail in capacitance against 5%: M2 reads 7.7% less than its set value on
+70 nets, M5 5.8% more on 478 nets and M7 12.5% more on 100 nets. Every layer is within 0.2% in resistance.
 
 .. list-table::
    :header-rows: 1
@@ -30,62 +20,62 @@ A layer passes within 5% in capacitance and 10% in resistance.
      - R error
      - Result
    * - M2
-     - 34
-     - 547
+     - 70
+     - 1011
      - 0.1755
-     - 0.1862
-     - +6.1%
+     - 0.1621
+     - -7.7%
      - 30.02
-     - 30.03
-     - +0.0%
+     - 29.97
+     - -0.2%
      - FAIL
    * - M3
-     - 675
-     - 14471
+     - 748
+     - 16091
      - 0.1596
-     - 0.1562
-     - -2.1%
+     - 0.1585
+     - -0.7%
      - 31.47
-     - 31.51
-     - +0.1%
+     - 31.52
+     - +0.2%
      - pass
    * - M4
-     - 258
-     - 6893
+     - 255
+     - 6663
      - 0.1808
-     - 0.1829
-     - +1.2%
+     - 0.1853
+     - +2.5%
      - 18.15
-     - 18.16
+     - 18.15
      - +0.0%
      - pass
    * - M5
-     - 413
-     - 17378
+     - 478
+     - 19121
      - 0.1543
-     - 0.1551
-     - +0.5%
+     - 0.1632
+     - +5.8%
      - 19.09
      - 19.09
-     - +0.0%
-     - pass
+     - -0.0%
+     - FAIL
    * - M6
-     - 273
-     - 7006
+     - 286
+     - 7625
      - 0.1702
-     - 0.1676
-     - -1.5%
+     - 0.1678
+     - -1.4%
      - 12.01
      - 11.99
      - -0.1%
      - pass
    * - M7
-     - 85
-     - 5113
+     - 100
+     - 5465
      - 0.1550
-     - 0.1711
-     - +10.4%
+     - 0.1743
+     - +12.5%
      - 12.61
-     - 12.59
+     - 12.60
      - -0.1%
      - FAIL

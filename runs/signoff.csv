@@ -4,20 +4,20 @@ aucilla_tst,bench_latency_cycles,387
 aucilla_tst,bench_occupancy_pct,100
 aucilla_tst,bench_reprovision_cycles,1053
 aucilla_tst,bench_throughput_gbps,281.6
-aucilla_tst,cell_area_um2,8585.86
+aucilla_tst,cell_area_um2,8597.53
 aucilla_tst,core_area_um2,31373.9
 aucilla_tst,die_area_um2,32154.6
 aucilla_tst,excepted_endpoints,806
 aucilla_tst,exceptions,43
-aucilla_tst,hold_slack_ns,0.002515
+aucilla_tst,hold_slack_ns,0.002902
 aucilla_tst,max_delays_ns,10.909
 aucilla_tst,period_ns,0.909
 aucilla_tst,power_mw,158.687
-aucilla_tst,setup_slack_ns,0.010574
-aucilla_tst,standard_cell_power_mw,12.8866
+aucilla_tst,setup_slack_ns,0.016139
+aucilla_tst,standard_cell_power_mw,12.8881
 aucilla_tst,synth_cells,63315
 aucilla_tst,timed_endpoints,47602
-aucilla_tst,wire_length_um,535052
+aucilla_tst,wire_length_um,535641
 aucilla_tst-eco,bench_cycles,3125
 aucilla_tst-eco,bench_latency_cycles,387
 aucilla_tst-eco,bench_occupancy_pct,100

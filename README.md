@@ -13,8 +13,8 @@ together. The block is one flat level, `aucilla_tst`, with 22 macros and about
 
 ![Routed layout](runs/images/routed.png)
 
-The picture shows the routed block of run 030, the mended RTL's first routed
-block: the ingress wall on the west, the egress wall on the east, each with its
+The picture shows the routed block of run 031, the mended RTL built from an
+empty build: the ingress wall on the west, the egress wall on the east, each with its
 port logic in the channel between two columns of register files, the
 connection-memory pairs at the foot of the walls and in the centre, and path
 assignment in the middle and the south.
@@ -30,26 +30,16 @@ bench with added checks for phase changes and for first fit beyond the
 provisioning rule. `make signoff` takes that RTL through the whole flow from
 synthesis.
 
-Run 030 (`runs/030_downsized_mend.rst`) built the mended RTL from an empty
-build and signed it off at commit `7ea14d7`. The flow now downsizes cells with
-200 ps of setup to spare after global route, which took the standard cells from
-8,837 to 8,586 um2, and the tree stage delays only the early port registers of
-a net that also drives tree buffers. Its sign-off ended SIGNOFF FAIL with 24
-checks passed. Hold (+2.5 ps at FF) and port skew (18.6 ps at SS), the misses
-of run 028, pass, and so do the three recovery targets. It failed on:
-
-- 38 data pins over 320 ps of slew, because the routed-block ECO's net splits
-  and reroute did not run. Its routing process stopped on a clock driver's
-  unescaped name in the swap plan (mended in `7ea14d7`), and a reroute resumed
-  from the routed database stopped with DRT-1231, so the sign-off judged the
-  routed block with the swaps alone.
-- one clock pin at 72.1 ps against 60 ps at TT, on a leaf whose routed wire
-  made it slower than the tree stage's estimate.
-- a crossing name that synthesis changed, which the crossing list now matches
-  by pattern (checked on run 030's netlist).
-
-The slews stand in `signoff/pending`. Since `7ea14d7` a `make signoff` runs
-the whole ECO in the route stage's own process, which is still to be run.
+Run 031 (`runs/031_route_stage_repairs.rst`) built the mended RTL from an
+empty build in a clean clone. After global route the flow now repairs slew
+35% below the limit and hangs clock pins that the routed wires would make
+slow on a copy of their driver, ahead of the area recovery. Data slew (287.8
+ps at SS), clock-pin slew (48.9 ps at TT), hold (+2.9 ps at FF), setup
+(+16.1 ps at SS), port skew (19.3 ps at SS) and the three recovery targets
+all pass. The only sign-off item open is `rebuilt`, because `handoff/` holds
+release 1.1's views and the release run that repeats this build has not been
+made. Three of the project's own checks fail and stand in `signoff/pending`:
+the placement stage margin, RC correlation on M2, M5 and M7, and idle power.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -58,6 +48,7 @@ the whole ECO in the route stage's own process, which is still to be run.
 | 1.1, repeated | `01bd68b` (documents only since `effad7a`) | run 025, the same command as one invocation in a clean clone of `01bd68b` with an empty build | **SIGNOFF PASS** (32 passed, none pending), every own check passed, exit 0, every view and figure identical to run 024's |
 | 2.0, first routed block | `8527104` | run 028, `make signoff THREADS=14 CPU_SET=0-13 SIGNOFF_ARGS=--record` in a clone, from run 027's placement | **SIGNOFF FAIL** (24 passed; crossings, slack, clocks and goals failed, `rebuilt` open), not a release |
 | 2.0 with the phase-change mend | `7ea14d7` (flow to detailed route of `4510637`) | run 030, `make signoff THREADS=12 CPU_SET=0-11 SIGNOFF_ARGS=--record` in a clean clone with an empty build; ECO swaps applied outside the flow | **SIGNOFF FAIL** (24 passed; crossings, slack, clocks and electrical failed, `rebuilt` open), not a release |
+| 2.0 with the phase-change mend | `745abe0` (synthesis to the tree at `c7cc6e1`, global route on at `23b62c8`) | run 031, `make signoff THREADS=12 CPU_SET=0-11 SIGNOFF_ARGS=--record` in a clean clone with an empty build, then `make signoff-run` at `745abe0` on the same build | first sign-off SIGNOFF FAIL (26 passed), only on the two slew rows of `signoff/pending` that nothing failed under; second sign-off **SIGNOFF OPEN** (28 passed, only `rebuilt` open); not a release |
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: check out the
 commit, link `build/` to an empty folder, and run the command in the table.
@@ -67,34 +58,34 @@ Release 1.1 is release 1.0 after a functional ECO that drives the AHB-Lite
 outputs from registers (`doc/releases.rst`). Run 025 made it in one `make
 signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build, in
 4 h 31 min. The figures below come from run 024 at commit `effad7a` for
-release 1.1 and from run 030 at commit `7ea14d7` for release 2.0.
-`runs/signoff.csv` is run 030's record, and the hand-off views in `handoff/`
+release 1.1 and from run 031 at commit `745abe0` for release 2.0.
+`runs/signoff.csv` is run 031's record, and the hand-off views in `handoff/`
 are still release 1.1's.
 
-| Target | Specification | Release 1.1 (run 024) | Release 2.0 so far (run 030) | Check |
+| Target | Specification | Release 1.1 (run 024) | Release 2.0 so far (run 031) | Check |
 |---|---|---|---|---|
-| Standard-cell area | at most 8,800 um2 (release 2.0) | 9,270.6 um2 | 8,585.9 um2 | sign-off `goals` |
-| Standard-cell power | at most 17.0 mW at TT on the workload (release 2.0) | 18.862 mW | 12.887 mW (clock 3.986, registers 4.077, logic 4.824) | sign-off `goals`, `runs/power/` |
-| Die | at most 32,200 um2 (release 2.0), 1.4 to 1, 50% | 154 x 216 um (33,264 um2), 49.8% routed | 151.902 x 211.68 um (32,155 um2, 1.394 to 1), 49.3% routed, outline check passes | sign-off `goals`, `make outline` |
-| Clock | 909 ps at SS, 0.63 V, 100 C | setup +18.1 ps at SS, +199.9 at TT, +250.7 at FF | setup +10.6 ps at SS, +194.9 at TT, +244.6 at FF | sign-off `slack` |
-| Hold, uncertainty 8 ps | no violation, also at FF | +12.8 ps at SS, +19.6 at TT, +9.3 at FF, both modes | +15.9 ps at SS, +12.7 at TT, +2.5 at FF, both modes | sign-off `slack` |
-| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.2 ps at SS, 20.8 at TT, 15.7 at FF (core_clk) | 18.6 ps at SS, 15.6 at TT, 13.6 at FF (core_clk) | sign-off `clocks` |
-| Clock-pin slew | 60 ps at typical | 47.5 ps | **72.1 ps**, one of 10,647 pins | sign-off `clocks` |
-| Data slew | 320 ps | none over (297.4 ps at SS, 301.4 at FF) | **38 pins over at SS (343.4 ps), 31 at FF (366.5 ps)**, the nets that the ECO's split would take | sign-off `electrical` |
+| Standard-cell area | at most 8,800 um2 (release 2.0) | 9,270.6 um2 | 8,597.5 um2 | sign-off `goals` |
+| Standard-cell power | at most 17.0 mW at TT on the workload (release 2.0) | 18.862 mW | 12.888 mW (clock 3.990, registers 4.069, logic 4.829) | sign-off `goals`, `runs/power/` |
+| Die | at most 32,200 um2 (release 2.0), 1.4 to 1, 50% | 154 x 216 um (33,264 um2), 49.8% routed | 151.902 x 211.68 um (32,155 um2, 1.394 to 1), 49.4% routed, outline check passes | sign-off `goals`, `make outline` |
+| Clock | 909 ps at SS, 0.63 V, 100 C | setup +18.1 ps at SS, +199.9 at TT, +250.7 at FF | setup +16.1 ps at SS, +197.6 at TT, +252.1 at FF | sign-off `slack` |
+| Hold, uncertainty 8 ps | no violation, also at FF | +12.8 ps at SS, +19.6 at TT, +9.3 at FF, both modes | +16.7 ps at SS, +13.3 at TT, +2.9 at FF, both modes | sign-off `slack` |
+| Port-register skew | 5% of the period (45.5 ps) of the mean | 29.2 ps at SS, 20.8 at TT, 15.7 at FF (core_clk) | 19.3 ps at SS, 14.9 at TT, 13.1 at FF (core_clk) | sign-off `clocks` |
+| Clock-pin slew | 60 ps at typical | 47.5 ps | 48.9 ps | sign-off `clocks` |
+| Data slew | 320 ps | none over (297.4 ps at SS, 301.4 at FF) | none over (287.8 ps at SS, 295.6 at FF) | sign-off `electrical` |
 | Routing | M1 to M7 signals, no violation | 0 router violations, 0 rule errors, opens or shorts | 0 router violations, 0 rule errors, opens or shorts | sign-off `routing` |
 | IR drop | 2% per rail | 1.515% on VSS, 1.337% on VDD | 1.541% on VSS, 1.363% on VDD | sign-off `ir` |
 | DRC, LVS | no class of error beyond a stock block's | none beyond a stock block's, no wire missing from the GDS, no open or short | the same | sign-off `drc`, `lvs` |
 | Power | | 164.5 mW at TT on the workload, 145.7 mW macro estimates | 158.7 mW, 145.8 mW macro estimates | sign-off `power` |
-| Power at each corner | | | standard cells 11.046 mW at SS, 12.887 at TT, 16.822 at FF; block 156.8, 158.7 and 162.6 mW | `make corner-power` |
-| Idle power | at most 15% of full load, standard cells | 1.959 mW against 18.862 mW, 10.39% | **2.652 mW against 12.887 mW, 20.58%** | `make idle-power` |
+| Power at each corner | | | standard cells 11.052 mW at SS, 12.888 at TT, 16.819 at FF | `make corner-power` |
+| Idle power | at most 15% of full load, standard cells | 1.959 mW against 18.862 mW, 10.39% | **2.642 mW against 12.888 mW, 20.50%** | `make idle-power` |
 | Throughput | 281.6 Gb/s (8 x 64 bits every 2 cycles) | 281.6 Gb/s, occupancy 100% | 281.6 Gb/s, occupancy 100% | bench `test=workload` |
 | Latency, pin to pin | at most 395 cycles | 387 cycles | 387 cycles | bench `test=workload` |
 | Full reprovisioning | at most 1,100 cycles | 1,053 cycles | 1,053 cycles | bench `test=workload` |
-| Size | about 48,000 cells planned | 65,186 synthesized, 66,054 placed and routed | 63,315 synthesized, 61,987 placed and routed | sign-off `size`, `placement` |
-| SLVT share | at most 32% of instances | 5.05% | 4.93% | `make slvt` |
+| Size | about 48,000 cells planned | 65,186 synthesized, 66,054 placed and routed | 63,315 synthesized, 62,320 placed and routed | sign-off `size`, `placement` |
+| SLVT share | at most 32% of instances | 5.05% | 4.95% | `make slvt` |
 | Scan | 16 chains, no clock mixing | 16 chains flush on the final netlist | 16 chains flush on the final netlist | `make scan-shift` |
-| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.34% over 160 ps, tree 0.71% over 60 ps, global route 0.00% over 65 ps | **placement 2.04% over 180 ps**, tree 0.37% over 73 ps, global route 0.03% over 65 ps | `make stage-margins` |
-| RC correlation | C within 5%, R within 10% per layer | within 3.1% in C and 0.2% in R | **M2 -6.6% and M7 +11.0% in C** on 74 and 94 nets; other layers within 4.8% in C, all within 0.2% in R | `make rc-correlation` |
+| Stage setup margins | at most 1% of endpoints lose more than the stage's margin | placement 0.34% over 160 ps, tree 0.71% over 60 ps, global route 0.00% over 65 ps | **placement 2.04% over 180 ps**, tree 0.63% over 73 ps, global route 0.23% over 65 ps | `make stage-margins` |
+| RC correlation | C within 5%, R within 10% per layer | within 3.1% in C and 0.2% in R | **M2 -7.7%, M5 +5.8% and M7 +12.5% in C** on 70, 478 and 100 nets; other layers within 2.5% in C, all within 0.2% in R | `make rc-correlation` |
 | Four-state reset simulation | no unknown output or reset register where defined | pass | pass, with every reset-keeping register | `make four-state` |
 | Bench, gate level | passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Equivalence | final equals synthesized, and matches the RTL | both pass | both pass | sign-off `equiv`, `rtl` |
@@ -102,7 +93,7 @@ are still release 1.1's.
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
 | Planted faults | each review hazard caught | 7 of 7 | 9 of 9 | sign-off `faults` |
-| Hand-off views | read back against the design | pass (worst ingress setup 319.5 of 499 ps) | pass (worst ingress setup 327.3 of 499 ps), no input-to-output arc; views not committed, since the release run must repeat them | `make handoff`, sign-off `rebuilt` |
+| Hand-off views | read back against the design | pass (worst ingress setup 319.5 of 499 ps) | pass (worst ingress setup 324.0 of 499 ps); views not committed, since the release run must repeat them | `make handoff`, sign-off `rebuilt` |
 | Protocol models | run clean | not run again, because the protocol did not change | not run again, because the protocol did not change | `make model` |
 
 ## What is closed and open
@@ -145,27 +136,28 @@ Release 2.0 since run 028: the mend of the two phase-change faults with their
 bench checks, a check of first fit beyond the provisioning rule that catches
 the busy-map mutant, scan chains that start and end at the flops nearest the
 clock's mean arrival, the tree edits' delay of early port registers on mixed
-nets, the area recovery after global route, and the routed-block ECO timed
-against the routed tree's mean. Run 030 is their first sign-off.
+nets, the area recovery after global route, the routed-block ECO timed
+against the routed tree's mean, and the slew repair and clock-sink mend
+after global route. Runs 030 and 031 are their sign-offs.
 
 Open at `main`: release 2.0 is not signed off, and release 1.1 stays the
-signed-off release. Run 030's data and clock-pin slews stand in
-`signoff/pending` with their causes, and its idle power, its RC correlation on
-M2 and M7 and its placement stage margin stand there as own-check rows. The
-`rebuilt` comparison stays open until the views of the run that the release
-repeats are committed. A `make signoff` at `main`, with the whole
-routed-block ECO in one process, the release run from a clean checkout, the
-views in `handoff/` and the README's release row for 2.0 are still to be made.
+signed-off release. Run 031's idle power, its RC correlation on M2, M5 and M7
+and its placement stage margin stand in `signoff/pending` as own-check rows.
+The `rebuilt` comparison stays open until the views of the run that the
+release repeats are committed. The release run from a clean checkout, the
+views in `handoff/` and the README's release row for 2.0 are still to be
+made.
 
 These limits remain, each written down where it is measured:
 
 - The placement stage margin is 180 ps since run 028 (160 ps in releases 1.0
   and 1.1), 19.8% of the period, against an aim of 10%. Its 99th-percentile
   loss was 169.3 ps in run 028 and 145.6 ps in run 024
-  (`runs/stage_margins.rst`), and run 030 lost more than 180 ps at 2.04% of
-  its endpoints, 429 of the 486 at the ingress input registers
-  (`data_q`), whose hold cells for the input budget come after placement.
-- Run 030's detailed route took 1 h 21 min on twelve threads with a peak of
+  (`runs/stage_margins.rst`), and run 031 lost more than 180 ps at 2.04% of
+  its endpoints, 440 of the 485 at the D inputs of port registers, whose hold
+  cells for the input budget come after placement.
+- Run 031's route stage took 1 h 17 min with its ECO on twelve threads, with
+  a peak of 28.3 GB, and run 030's detailed route 1 h 21 min with a peak of
   27.8 GB. Run 029's took 1 h 24 min on fourteen threads but peaked at 45.7 GB
   of the machine's 48 GB, so run 030 ran the flow on twelve. Run 028's route
   stage took 4 h 05 min with its ECO's second route.
@@ -230,7 +222,9 @@ Run 028 took 4 h 05 min for the route stage alone on the same fourteen
 threads, with 30.5 GB at its peak, and its sign-off 27 min. In run 030, on
 twelve threads, synthesis to placement took 16 min, the tree 8 min, global
 route with the area recovery 9 min, detailed route 1 h 21 min, fill and the
-GDS 2 min, the views 10 min, and the sign-off 18 min.
+GDS 2 min, the views 10 min, and the sign-off 18 min. In run 031 global route with its
+slew repair, area recovery and clock-sink mend took 13 min, and the route
+stage with its ECO 1 h 17 min.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which
 `signoff run --record` writes. `build/` may be a link to a
 cache folder. Every result is rebuilt from the
